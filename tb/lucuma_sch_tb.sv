@@ -24,8 +24,17 @@ module lucuma_sch_tb;
 
   reg clk = 1'b0;
   reg ring_clk = 1'b0;
-  reg rst_n = 1'b0;
-  reg ring_rst_n = 1'b0;
+  // Both resets are asserted by a falling edge a quarter cycle after time 0, ahead of the first
+  // clock edge, as a power-on reset holds them from the start: the reset synchronizers clear
+  // asynchronously whatever state the flip-flops start in, and the first rising edge of clk
+  // already finds the reset in effect.
+  reg rst_n = 1'b1;
+  reg ring_rst_n = 1'b1;
+  initial begin
+    #(1.25 / 4.0);
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+  end
   reg [335:0] occ_update = 336'd0;
   reg [47:0] egr_credit = 48'd0;
   reg [7:0] ring_in_data = 8'd0;
