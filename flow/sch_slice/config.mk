@@ -69,6 +69,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_IO_PLACEMENT_TCL = $(SLICE_FLOW)/pin_exclusions.tcl
 export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/post_global_place.tcl
 export PRE_RESIZE_TCL = $(PROJECT_ROOT)/flow/common/scan_enable.tcl
+# Repair keeps a fifth of the slew and capacitance limits in hand: routed wires come out longer
+# than the placement estimates, and a 91-load net in sch_sweep missed the slew limit by 15 ps.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/common/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/connect_supplies.tcl
 
