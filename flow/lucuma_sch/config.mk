@@ -38,6 +38,9 @@ export POST_FLOORPLAN_TCL = $(TOP_DIR)/scan_replace.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 2.16
 export PDN_TCL = $(TOP_DIR)/pdn.tcl
+# The core straps stop at the slice grid's halo. At the rows' halo of 2.16 um the last rail
+# beside each slice had no strap over it and fed its row along its length (9.66 % of drop).
+export SLICE_GRID_HALO_Y = 1.08
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

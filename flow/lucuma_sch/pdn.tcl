@@ -28,5 +28,5 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # slices: the M7 straps land on their M6 supply pins
 define_pdn_grid -name slice -macro -cells sch_slice -voltage_domains CORE \
-  -halo "$::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)"
+  -halo "$::env(MACRO_ROWS_HALO_X) $::env(SLICE_GRID_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(SLICE_GRID_HALO_Y)"
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078

@@ -15,6 +15,79 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
+# Slice clock pins
+# The tree builder balances each slice's clock pin to the view's late insertion delay (its
+# latest register), so the slice's earliest registers are clocked ahead of the top's by the
+# spread between the view's early and late insertion, and every path from a slice output into
+# a top register lost that much hold. Each slice's pin is delayed by buffers until the pin's
+# arrival plus the view's early insertion reaches the mean arrival at the top's registers,
+# all at the slow corner; setup has the room that this costs.
+proc slice_view_insertion {file type} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set pattern {timing_type : TYPE_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}
+  if {![regexp [string map [list TYPE $type] $pattern] $text -> value]} {
+    error "no ${type}_clock_tree_path in $file"
+  }
+  return $value
+}
+
+proc slice_pin_arrival {pin} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  return [sta::time_sta_ui [$path arrival]]
+}
+
+proc balance_slice_clocks {view buffer_cell max_buffers} {
+  set early [slice_view_insertion $view min]
+  set late [slice_view_insertion $view max]
+  set slices [lsort [lmap cell [get_cells -filter "ref_name == sch_slice" *] {get_full_name $cell}]]
+  set buffer_delay 0.0
+  for {set round 0} {$round <= $max_buffers} {incr round} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set times {}
+    foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {![[$inst getMaster] isBlock]} {
+        lappend times [slice_pin_arrival $pin]
+      }
+    }
+    set top_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set inserted 0
+    foreach slice $slices {
+      set pin [get_pins $slice/clk]
+      set arrival [slice_pin_arrival $pin]
+      set offset [expr {$arrival + $early - $top_mean}]
+      utl::report [format "Slice clock %s round %d: pin %.1f ps, early registers %+.1f ps against the top's mean %.1f ps (late %+.1f)" \
+        $slice $round $arrival $offset $top_mean [expr {$arrival + $late - $top_mean}]]
+      if {$round < $max_buffers && $offset < -$buffer_delay / 2.0 - 2.0} {
+        set net [get_nets -of_objects $pin]
+        set box [[sta::sta_to_db_inst [get_cells $slice]] getBBox]
+        set db_pin [sta::sta_to_db_pin $pin]
+        lassign [$db_pin getAvgXY] ok x y
+        insert_buffer -buffer_cell $buffer_cell -net $net -load_pins $pin \
+          -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+          -buffer_name "${slice}_clock_delay_$round" -net_name "${slice}_clock_delay_$round"
+        set inserted 1
+      }
+    }
+    if {!$inserted} {
+      break
+    }
+    # a buffer's delay, from the first round, decides when a slice is close enough
+    if {$round == 0} {
+      set buffer_delay 15.0
+    }
+  }
+  detailed_placement
+}
+
+balance_slice_clocks $::env(SLICE_VIEWS)/sch_slice_slow.lib BUFx2_ASAP7_75t_L 8
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
 repair_timing_helper -setup
 
 # The scan chains run between the register tree and the clock gate's own branch, whose

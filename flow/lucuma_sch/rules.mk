@@ -84,8 +84,13 @@ TOP_GRT_STAMP = $(TOP_STAMPS)/grt-$(TOP_GRT_HASH)
 TOP_ROUTE_STAMP = $(TOP_STAMPS)/route-$(TOP_ROUTE_HASH)
 TOP_FINAL_STAMP = $(TOP_STAMPS)/final-$(TOP_FINAL_HASH)
 
-top-synth top-floorplan top-place top-cts top-grt top-route top-final: slice-views
-	$(MAKE) --no-print-directory $(subst top-,top-stamp-,$@)
+# The top is built against the views of the clocked slice, so that it can start while the slice
+# routes. The hold ECO then closes it against the routed slice's views (top-eco).
+TOP_STAGE_VIEWS = $(SLICE_WORK)/views_cts
+
+top-synth top-floorplan top-place top-cts top-grt top-route top-final:
+	$(MAKE) --no-print-directory slice-views SLICE_VIEW_SOURCE=4_cts SLICE_VIEWS=$(TOP_STAGE_VIEWS)
+	$(MAKE) --no-print-directory $(subst top-,top-stamp-,$@) SLICE_VIEWS=$(TOP_STAGE_VIEWS)
 
 top-stamp-synth: $(TOP_SYNTH_STAMP)
 top-stamp-floorplan: $(TOP_FLOORPLAN_STAMP)
@@ -138,6 +143,33 @@ $(TOP_FINAL_STAMP): | $(TOP_ROUTE_STAMP)
 	$(ORFS_TOP) do-gds
 	$(call top_report,6_2_cell_report,6_final.odb)
 	$(MAKE) --no-print-directory top-clocks TOP_CLOCK_STAGE=6_final
+	mkdir -p $(TOP_STAMPS) && touch $@
+
+# hold ECO on the routed top, against the routed slice's views, then the final report and GDS
+TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/lucuma_sch/eco
+ECO_HOLD_MARGIN = 10
+TOP_ECO_HASH := $(call content_hash,$(TOP_COMMON) $(TOP_FLOW)/eco_hold.tcl $(TOP_FLOW)/final_report.tcl \
+  $(TOP_FLOW)/final_timing.tcl $(SLICE_VIEW_FILES) $(wildcard $(SLICE_RESULTS)/6_final.gds) \
+  $(wildcard $(TOP_STAMPS)/final-*),$(ECO_HOLD_MARGIN))
+TOP_ECO_STAMP = $(TOP_STAMPS)/eco-$(TOP_ECO_HASH)
+.PHONY: top-eco top-stamp-eco
+
+top-eco: top-final
+	$(MAKE) --no-print-directory slice-views SLICE_VIEW_SOURCE=6_final
+	$(MAKE) --no-print-directory top-stamp-eco
+
+top-stamp-eco: $(TOP_ECO_STAMP)
+
+$(TOP_ECO_STAMP):
+	rm -f $(TOP_STAMPS)/eco-*
+	$(ORFS_TOP) run RUN_SCRIPT=$(TOP_FLOW)/eco_hold.tcl RUN_LOG_NAME_STEM=7_1_eco_hold FLOW_VARIANT=eco \
+	  ECO_INPUT=$(TOP_RESULTS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) PROJECT_FLOW=$(CURDIR)/flow
+	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/
+	$(ORFS_TOP) FLOW_VARIANT=eco do-6_report
+	$(ORFS_TOP) FLOW_VARIANT=eco do-gds
+	$(ORFS_TOP) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/cell_report.tcl \
+	  RUN_LOG_NAME_STEM=7_2_cell_report REPORT_ODB=6_final.odb
+	$(MAKE) --no-print-directory top-clocks TOP_CLOCK_STAGE=6_final TOP_RESULTS=$(TOP_ECO_RESULTS)
 	mkdir -p $(TOP_STAMPS) && touch $@
 
 # reports
