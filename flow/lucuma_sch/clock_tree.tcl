@@ -4,6 +4,12 @@
 # M5's figures are closer, and the tree builder and the repair after it use them.
 set_wire_rc -clock -layer M5
 
+# Leaf clusters of 16 sinks within 20 um took the spread of register arrivals from 150 to 139 ps
+# at the slow corner, and the hold buffers from 3,858 to 1,545. The stage builds its arguments
+# from these after this hook.
+set ::env(CTS_CLUSTER_SIZE) 16
+set ::env(CTS_CLUSTER_DIAMETER) 20
+
 # The east output registers (336 flops of xbar_cfg) share one clock gate and stand along the
 # whole east edge, 237 um of it. Built as one gated branch, that branch was 135 ps later than
 # the free registers after routing, and its far leaves broke the clock slew limit. The gate is

@@ -84,6 +84,138 @@ proc balance_slice_clocks {view buffer_cell max_buffers} {
 }
 
 balance_slice_clocks $::env(SLICE_VIEWS)/sch_slice_slow.lib BUFx2_ASAP7_75t_L 8
+
+# Port registers
+# Sign-off holds every register on a port path within 62.5 ps of the mean clock arrival. The
+# tree leaves the edge registers 80 ps either side of it, so the early ones get a delay buffer
+# of their own on their leaf, one for each leaf's group, until they are within 30 ps.
+proc port_register_clock_pins {} {
+  set block [ord::get_db_block]
+  set skip {clk ring_clk rst_n ring_rst_n scan_en}
+  set sequential {}
+  set seen {}
+  set forward {}
+  set backward {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {$net eq "NULL" || $name in $skip || [string match scan_* $name]} {
+      continue
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      lappend forward $net
+    } else {
+      lappend backward $net
+    }
+  }
+
+  # through combinational cells, forward from the inputs to register D pins
+  while {[llength $forward] > 0} {
+    set net [lindex $forward end]
+    set forward [lrange $forward 0 end-1]
+    if {[dict exists $seen f[$net getId]]} continue
+    dict set seen f[$net getId] 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} continue
+      if {[$inst findITerm CLK] ne "NULL"} {
+        if {[[$iterm getMTerm] getName] eq "D"} {
+          lappend sequential [$inst getName]
+        }
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+          lappend forward [$output getNet]
+        }
+      }
+    }
+  }
+
+  # and backward from the outputs to the registers that drive them
+  while {[llength $backward] > 0} {
+    set net [lindex $backward end]
+    set backward [lrange $backward 0 end-1]
+    if {[dict exists $seen b[$net getId]]} continue
+    dict set seen b[$net getId] 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "OUTPUT"} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} continue
+      if {[$inst findITerm CLK] ne "NULL"} {
+        lappend sequential [$inst getName]
+        continue
+      }
+      foreach input [$inst getITerms] {
+        if {[$input getIoType] eq "INPUT" && [$input getNet] ne "NULL" && [$input isInputSignal]} {
+          lappend backward [$input getNet]
+        }
+      }
+    }
+  }
+
+  set clk_pins {}
+  foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
+    dict set clk_pins [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] $pin
+  }
+  set pins {}
+  foreach name [lsort -unique $sequential] {
+    if {[dict exists $clk_pins $name]} {
+      lappend pins [dict get $clk_pins $name]
+    }
+  }
+  return $pins
+}
+
+proc trim_port_registers {pins buffer_cell early max_rounds} {
+  for {set round 0} {$round < $max_rounds} {incr round} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set times {}
+    foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
+      if {![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+        lappend times [slice_pin_arrival $pin]
+      }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set groups {}
+    set worst 0.0
+    set latest 0.0
+    foreach pin $pins {
+      set offset [expr {[slice_pin_arrival $pin] - $mean}]
+      set worst [expr {min($worst, $offset)}]
+      set latest [expr {max($latest, $offset)}]
+      if {$offset < -$early} {
+        dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
+      }
+    }
+    utl::report [format "Port registers round %d: %d clock pins, mean %.1f ps, earliest %+.1f, latest %+.1f, %d leaf groups early" \
+      $round [llength $pins] $mean $worst $latest [dict size $groups]]
+    if {[dict size $groups] == 0} {
+      break
+    }
+    set index 0
+    dict for {net loads} $groups {
+      set x 0.0
+      set y 0.0
+      foreach pin $loads {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok px py
+        set x [expr {$x + $px / 1000.0}]
+        set y [expr {$y + $py / 1000.0}]
+      }
+      set count [llength $loads]
+      insert_buffer -buffer_cell $buffer_cell -net [get_nets $net] -load_pins $loads \
+        -location [list [expr {$x / $count}] [expr {$y / $count}]] \
+        -buffer_name "port_clock_delay_${round}_$index" -net_name "port_clock_delay_${round}_$index"
+      incr index
+    }
+  }
+  detailed_placement
+}
+
+set port_clock_pins [port_register_clock_pins]
+trim_port_registers $port_clock_pins BUFx2_ASAP7_75t_L 30.0 4
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
