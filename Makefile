@@ -54,7 +54,8 @@ CTS_HASH := $(call content_hash,$(SLICE_FLOW)/cts.mk $(SLICE_FLOW)/parasitics.tc
 GRT_HASH := $(call content_hash,$(SLICE_FLOW)/route.mk $(SLICE_FLOW)/pre_global_route.tcl \
   $(SLICE_FLOW)/post_global_route.tcl,$(CTS_HASH))
 ROUTE_HASH := $(call content_hash,$(SLICE_FLOW)/route.mk,$(GRT_HASH))
-FINAL_HASH := $(call content_hash,$(SLICE_FLOW)/final.mk $(SLICE_FLOW)/final_report.tcl,$(ROUTE_HASH))
+FINAL_HASH := $(call content_hash,$(SLICE_FLOW)/final.mk $(SLICE_FLOW)/final_report.tcl $(SLICE_FLOW)/power_links.tcl \
+  $(SLICE_FLOW)/m5_signals.py,$(ROUTE_HASH))
 
 SYNTH_STAMP = $(SLICE_STAMPS)/synth-$(SYNTH_HASH)
 FLOORPLAN_STAMP = $(SLICE_STAMPS)/floorplan-$(FLOORPLAN_HASH)
@@ -114,11 +115,13 @@ $(ROUTE_STAMP): | $(GRT_STAMP)
 	$(ORFS_SLICE) do-5_2_route
 	mkdir -p $(SLICE_STAMPS) && touch $@
 
-# fill cells, the final report with parasitics for each corner, and the GDS
+# fill cells, supply links of stacked SRAMs, the final report with parasitics for each corner,
+# and the GDS
 $(FINAL_STAMP): | $(ROUTE_STAMP)
 	rm -f $(SLICE_STAMPS)/final-*
-	$(ORFS_SLICE) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc \
-	  do-6_report
+	$(ORFS_SLICE) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
+	$(ORFS_SLICE) run RUN_SCRIPT=$(SLICE_FLOW)/power_links.tcl RUN_LOG_NAME_STEM=6_1_power_links
+	$(ORFS_SLICE) do-6_report
 	$(ORFS_SLICE) do-gds
 	$(ORFS_SLICE) run RUN_SCRIPT=$(CURDIR)/flow/common/cell_report.tcl RUN_LOG_NAME_STEM=6_2_cell_report \
 	  REPORT_ODB=6_final.odb

@@ -311,7 +311,7 @@ verdict "scan flops" [expr {[llength $plain] == 0}] \
 # link from SI still sharing the D net, so a flop whose SI and D reach one driver counts as
 # unstitched.
 proc driver_of_net {net} {
-  for {set hops 0} {$net ne "NULL" && $hops < 16} {incr hops} {
+  for {set hops 0} {$net ne "NULL" && $hops < 100} {incr hops} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} {
         return $bterm

@@ -2,6 +2,8 @@
 
 CHECK_SLICE_RESULTS = $(SLICE_WORK)/results/asap7/sch_slice/base
 CHECK_TOP_RESULTS = $(TOP_WORK)/results/asap7/lucuma_sch/base
+# The top's final database, netlist and parasitics come from its hold ECO (top-eco).
+CHECK_TOP_FINAL = $(TOP_WORK)/results/asap7/lucuma_sch/eco
 
 .PHONY: flat-timing flat-timing-broken
 
@@ -22,8 +24,8 @@ FLAT_CASE ?=
 ifeq ($(FLAT_STAGE),final)
   FLAT_SLICE_NETLIST ?= $(CHECK_SLICE_RESULTS)/6_final.v
   FLAT_SLICE_SPEF ?= $(CHECK_SLICE_RESULTS)/6_final.spef
-  FLAT_TOP_NETLIST ?= $(CHECK_TOP_RESULTS)/6_final.v
-  FLAT_TOP_SPEF ?= $(CHECK_TOP_RESULTS)/6_final.spef
+  FLAT_TOP_NETLIST ?= $(CHECK_TOP_FINAL)/6_final.v
+  FLAT_TOP_SPEF ?= $(CHECK_TOP_FINAL)/6_final.spef
   FLAT_CLOCKED = 1
 else ifneq ($(filter cts place,$(FLAT_STAGE)),)
   FLAT_ODB = $(if $(filter cts,$(FLAT_STAGE)),4_cts.odb,3_place.odb)
@@ -124,8 +126,8 @@ IR_LIMIT_PCT = 1.5
 IR_BUMP_PITCH ?= 50
 IR_BUMP_SIZE ?= 16
 ifeq ($(IR_STAGE),final)
-  IR_ODB = $(CHECK_RESULTS)/6_final.odb
-  IR_SPEF = $(CHECK_RESULTS)/6_final.spef
+  IR_ODB = $(if $(filter sch_slice,$(LEVEL)),$(CHECK_SLICE_RESULTS),$(CHECK_TOP_FINAL))/6_final.odb
+  IR_SPEF = $(if $(filter sch_slice,$(LEVEL)),$(CHECK_SLICE_RESULTS),$(CHECK_TOP_FINAL))/6_final.spef
 else ifeq ($(IR_STAGE),place)
   IR_ODB = $(CHECK_RESULTS)/3_place.odb
   IR_SPEF =
@@ -169,7 +171,7 @@ CHECK_FINAL_ITEMS_lucuma_sch = channels "band and margins" "macro orientation" "
 
 check_final = $(ORFS_LEVEL) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=$(1) \
   LOG_DIR=$(CHECK_WORK) NUM_CORES=1 CHECK_ODB=$(CHECK_FINAL_ODB) CHECK_STAGE=final CHECK_PLACED_ODB=$(2) \
-  CHECK_CASE=$(3)
+  CHECK_CASE=$(3) $(if $(filter lucuma_sch,$(LEVEL)),$(if $(filter 6_final.odb,$(CHECK_FINAL_ODB)),FLOW_VARIANT=eco))
 
 check-final:
 	mkdir -p $(CHECK_WORK)
@@ -196,7 +198,7 @@ SIM_THREADS ?= 4
 SIM_LIBERTY = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SIM_SRAMS = $(CURDIR)/tb/models/fakeram7_64x21.v $(CURDIR)/tb/models/fakeram7_64x28.v
 SIM_RESULTS_sch_slice = $(SLICE_WORK)/results/asap7/sch_slice/base
-SIM_RESULTS_lucuma_sch = $(TOP_WORK)/results/asap7/lucuma_sch/base
+SIM_RESULTS_lucuma_sch = $(if $(filter 6_final,$(SIM_STAGE)),$(CHECK_TOP_FINAL),$(CHECK_TOP_RESULTS))
 sim_netlist = $(firstword $(wildcard $(SIM_RESULTS_$(1))/$(SIM_STAGE).v) $(SIM_RESULTS_$(1))/$(SIM_STAGE).odb)
 SIM_NETLIST_sch_slice ?= $(call sim_netlist,sch_slice)
 SIM_NETLIST_lucuma_sch ?= $(call sim_netlist,lucuma_sch)

@@ -82,3 +82,4 @@ check_placement -verbose
 # The flow's final report extracts the wires again, and the GDS is written from there.
 file mkdir $::env(RESULTS_DIR)
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(ECO_INPUT)/scan_chains.txt $::env(RESULTS_DIR)/scan_chains.txt
