@@ -54,8 +54,10 @@ CTS_HASH := $(call content_hash,$(SLICE_FLOW)/cts.mk $(SLICE_FLOW)/parasitics.tc
 GRT_HASH := $(call content_hash,$(SLICE_FLOW)/route.mk $(SLICE_FLOW)/pre_global_route.tcl \
   $(SLICE_FLOW)/post_global_route.tcl,$(CTS_HASH))
 ROUTE_HASH := $(call content_hash,$(SLICE_FLOW)/route.mk,$(GRT_HASH))
+# The final stage ends with a setup ECO on the routed slice, which keeps this margin.
+ECO_SETUP_MARGIN = 10
 FINAL_HASH := $(call content_hash,$(SLICE_FLOW)/final.mk $(SLICE_FLOW)/final_report.tcl $(SLICE_FLOW)/power_links.tcl \
-  $(SLICE_FLOW)/m5_signals.py,$(ROUTE_HASH))
+  $(SLICE_FLOW)/m5_signals.py $(SLICE_FLOW)/eco_setup.tcl,$(ROUTE_HASH) $(ECO_SETUP_MARGIN))
 
 SYNTH_STAMP = $(SLICE_STAMPS)/synth-$(SYNTH_HASH)
 FLOORPLAN_STAMP = $(SLICE_STAMPS)/floorplan-$(FLOORPLAN_HASH)
@@ -121,6 +123,11 @@ $(FINAL_STAMP): | $(ROUTE_STAMP)
 	rm -f $(SLICE_STAMPS)/final-*
 	$(ORFS_SLICE) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
 	$(ORFS_SLICE) run RUN_SCRIPT=$(SLICE_FLOW)/power_links.tcl RUN_LOG_NAME_STEM=6_1_power_links
+	$(ORFS_SLICE) do-6_report
+	cp $(SLICE_WORK)/logs/asap7/sch_slice/base/6_report.log \
+	  $(SLICE_WORK)/logs/asap7/sch_slice/base/6_report_before_eco.log
+	$(ORFS_SLICE) run RUN_SCRIPT=$(SLICE_FLOW)/eco_setup.tcl RUN_LOG_NAME_STEM=6_3_eco_setup \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
 	$(ORFS_SLICE) do-6_report
 	$(ORFS_SLICE) do-gds
 	$(ORFS_SLICE) run RUN_SCRIPT=$(CURDIR)/flow/common/cell_report.tcl RUN_LOG_NAME_STEM=6_2_cell_report \
