@@ -38,7 +38,9 @@ foreach net [$block getNets] {
     list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
 }
 
+# The resizer estimates the nets it changes from their global routes.
 remove_fillers
+global_route
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10 -verbose
 
