@@ -55,7 +55,7 @@ GRT_HASH := $(call content_hash,$(SLICE_FLOW)/route.mk $(SLICE_FLOW)/pre_global_
   $(SLICE_FLOW)/post_global_route.tcl,$(CTS_HASH))
 ROUTE_HASH := $(call content_hash,$(SLICE_FLOW)/route.mk,$(GRT_HASH))
 # The final stage ends with a setup ECO on the routed slice, which keeps this margin.
-ECO_SETUP_MARGIN = 10
+ECO_SETUP_MARGIN = 20
 FINAL_HASH := $(call content_hash,$(SLICE_FLOW)/final.mk $(SLICE_FLOW)/final_report.tcl $(SLICE_FLOW)/power_links.tcl \
   $(SLICE_FLOW)/m5_signals.py $(SLICE_FLOW)/eco_setup.tcl,$(ROUTE_HASH) $(ECO_SETUP_MARGIN))
 

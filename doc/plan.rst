@@ -292,12 +292,44 @@ of its period each way. The scan pins get 40 % of the ``clk`` period.
 The slow corner is timed with 5 % on-chip variation on cells and nets, 30 ps of
 setup uncertainty, and a further 10 % on the SRAMs, whose only view is typical.
 
+Clock trees
+-----------
+
+In the slice the tree builder would put the SRAMs on a macro tree of their own,
+clocked well ahead of the registers. Their clock pins are therefore taken off
+before the tree is built and hung on the register tree afterwards, each SRAM on
+a leaf buffer of its own.
+
+The top's tree has to meet three kinds of sink: its own registers, the seven
+copies of the output clock gate, and the six slices, whose views carry an early
+and a late insertion delay (205 and 259 ps at SS for the clocked slice). The
+output registers (``xbar_cfg``, 336 flops) share one clock gate in the RTL but
+stand along the whole east edge. A single gated branch came out 135 ps late, so
+the flow clones that gate into seven copies of at most 48 sinks, each placed at
+the centre of its group. The tree builder balances each slice's pin to the late
+insertion delay, which leaves the slice's earliest registers ahead of the top's
+and costs every slice-to-top path its hold margin. After the tree each slice's
+pin is delayed with buffers until its arrival plus the early insertion meets the
+mean arrival at the top's registers. Registers on port paths must stay within
+62.5 ps of that mean. Early leaf groups among them get a buffer of their own
+until they are within 30 ps.
+
+The top is built against the clocked slice's views, so that it can start while
+the slice routes. Routing changes the slice's insertion delay and its outputs'
+clock-to-output times, so a hold ECO on the routed top (``make top-eco``) repairs
+hold against the routed slice's views, routes the change and writes the final
+report and GDS. The slice's own flow ends with a setup ECO of the same kind.
+
 Power
 -----
 
 The slice grid has M1 and M2 rails and M5 and M6 straps, with its supply pins on
-M6. The top adds M7 straps that land on every slice's M6 pins, and an M8 and M9
-mesh whose M9 straps are the chip's supply pins. The static IR-drop budget of
+M6. Each SRAM has its own M5 straps every 1.08 um, down to its M4 rails and up
+to the M6 straps, because the core's straps, 5.4 um apart, left a VOQ SRAM on a
+single strap. The top adds M7 straps that land on every slice's M6 pins, and an
+M8 and M9 mesh whose M9 straps are the chip's supply pins. The top's core straps
+stop at the slices' grid halo, 1.08 um in y, inside the rows' halo of 2.16 um, so
+that the last rail beside each slice has a strap over it. The static IR-drop budget of
 3 % is shared between the levels, because their drops add: 1.5 % in the slice
 and 1.5 % in the top, with 1.5 mW assumed for each SRAM.
 

@@ -38,10 +38,11 @@ foreach net [$block getNets] {
     list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
 }
 
-# The resizer estimates the nets it changes from their global routes.
+# A routed database read afresh has no global routes, from which an incremental repair would
+# estimate the nets it touches (RSZ-0074), so the repair works from placement estimates.
 remove_fillers
-global_route
-global_route -start_incremental
+estimate_parasitics -placement
+report_corner_slack "Placement estimate"
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10 -verbose
 
 # Only the new and resized cells move: the rest are locked while the placer legalizes.
@@ -74,7 +75,8 @@ foreach net [$block getNets] {
   incr rerouted
 }
 utl::report "ECO: [expr {[llength [$block getInsts]] - [llength $placed]}] more placed cells, $rerouted nets to route"
-global_route -end_incremental
+report_corner_slack "Repaired, placement estimate"
+global_route
 
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)

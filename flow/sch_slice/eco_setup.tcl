@@ -35,10 +35,11 @@ foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
-# The resizer estimates the nets it changes from their global routes.
+# A routed database read afresh has no global routes, from which an incremental repair would
+# estimate the nets it touches (RSZ-0074), so the repair works from placement estimates.
 remove_fillers
-global_route
-global_route -start_incremental
+estimate_parasitics -placement
+report_corner_slack "Placement estimate"
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # Only the new and resized cells move: the rest are locked while the placer legalizes.
@@ -77,7 +78,8 @@ foreach net [$block getNets] {
   incr rerouted
 }
 utl::report "ECO: [expr {[llength [$block getInsts]] - [dict size $masters_before]}] more cells, $rerouted nets to route"
-global_route -end_incremental
+report_corner_slack "Repaired, placement estimate"
+global_route
 
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
