@@ -54,7 +54,8 @@ CTS_HASH := $(call content_hash,$(SLICE_FLOW)/cts.mk $(SLICE_FLOW)/parasitics.tc
 GRT_HASH := $(call content_hash,$(SLICE_FLOW)/route.mk $(SLICE_FLOW)/pre_global_route.tcl \
   $(SLICE_FLOW)/post_global_route.tcl,$(CTS_HASH))
 ROUTE_HASH := $(call content_hash,$(SLICE_FLOW)/route.mk,$(GRT_HASH))
-# The final stage ends with a setup ECO on the routed slice, which keeps this margin.
+# The final stage ends with a setup ECO on the routed slice, threshold-voltage swaps that keep
+# this margin in ps.
 ECO_SETUP_MARGIN = 20
 FINAL_HASH := $(call content_hash,$(SLICE_FLOW)/final.mk $(SLICE_FLOW)/final_report.tcl $(SLICE_FLOW)/power_links.tcl \
   $(SLICE_FLOW)/m5_signals.py $(SLICE_FLOW)/eco_setup.tcl,$(ROUTE_HASH) $(ECO_SETUP_MARGIN))
@@ -127,7 +128,8 @@ $(FINAL_STAMP): | $(ROUTE_STAMP)
 	cp $(SLICE_WORK)/logs/asap7/sch_slice/base/6_report.log \
 	  $(SLICE_WORK)/logs/asap7/sch_slice/base/6_report_before_eco.log
 	$(ORFS_SLICE) run RUN_SCRIPT=$(SLICE_FLOW)/eco_setup.tcl RUN_LOG_NAME_STEM=6_3_eco_setup \
-	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_INPUT=$(SLICE_RESULTS)/6_final.odb \
+	  ECO_OUTPUT=$(SLICE_RESULTS)/6_1_fill.odb
 	$(ORFS_SLICE) do-6_report
 	$(ORFS_SLICE) do-gds
 	$(ORFS_SLICE) run RUN_SCRIPT=$(CURDIR)/flow/common/cell_report.tcl RUN_LOG_NAME_STEM=6_2_cell_report \
