@@ -128,7 +128,7 @@ def main():
         cells = os.path.join(args.work, "cells.v")
         library = netlist.cell_models(design, args.liberty, cells, os.path.join(args.work, "cells.log"))
         pessimistic_flops(cells)
-        design += [cells, os.path.join(HERE, "ICGx1_ASAP7_75t_R.v")]
+        design += [cells, os.path.join(HERE, "icg_models.v")]
     else:
         if not args.rtl:
             fail("an RTL run needs --rtl")
@@ -138,7 +138,7 @@ def main():
         design = sorted(glob.glob(os.path.join(rtl, "*.v")))
         if not design:
             fail("no RTL in %s" % args.rtl)
-        design.append(os.path.join(HERE, "ICGx1_ASAP7_75t_R.v"))
+        design.append(os.path.join(HERE, "icg_models.v"))
 
     if args.case:
         with open(args.case) as f:

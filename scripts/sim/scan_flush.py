@@ -318,7 +318,7 @@ def main():
     bench_path = os.path.join(args.work, "scan_flush_tb.v")
     bench(bench_path, top, module, width, checks, cycles, window_start)
 
-    files = [bench_path, models_path, os.path.join(HERE, "ICGx1_ASAP7_75t_R.v")] + args.sram_models + netlists
+    files = [bench_path, models_path, os.path.join(HERE, "icg_models.v")] + args.sram_models + netlists
     print("scan flush of %s from %s" % (top, " and ".join(
         [args.netlist, args.chains] + ([args.slice_netlist, args.slice_chains] if top == "lucuma_sch" else []))))
     print("%d chains, %d flops, %d shift cycles, %s, %s" % (
