@@ -3,11 +3,25 @@
 # In a stack the SRAM grids' halos overlap and clip each other's M5 straps. Where none of an
 # SRAM's straps of one net reaches an M6 strap of that net, the SRAM is fed by nothing (PSM-0069
 # in the final report). Each such strap is extended on its own track to the nearest M6 strap of
-# its net, above or below, where no signal wire or via on M5 is in the way, and gets a via there.
+# its net above and below, where no signal wire or via on M5 is in the way, and gets a via there.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 read_db $::env(RESULTS_DIR)/6_1_fill.odb
 set block [ord::get_db_block]
+
+# fill under the spare-cell reserve
+# The reserve's placement blockages kept the fill out, which left n-well islands between them
+# with no tap (sign-off lvs, wells). Once routed they have done their work.
+set reserve 0
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    odb::dbBlockage_destroy $blockage
+    incr reserve
+  }
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+utl::report "Power links: $reserve reserve blockages filled"
 set dbu [$block getDbUnitsPerMicron]
 set spacing [expr {round(0.072 * $dbu)}]
 
@@ -85,7 +99,8 @@ foreach inst [$block getInsts] {
     set added 0
     foreach strap $straps {
       lassign $strap swire x0 y0 x1 y1
-      set best ""
+      set below ""
+      set above ""
       foreach rail $rails {
         lassign $rail r0 r1
         if {$r1 <= $y0} {
@@ -101,25 +116,29 @@ foreach inst [$block getInsts] {
         if {[overlaps $keepout $blocked]} {
           continue
         }
-        if {$best eq "" || $length < [lindex $best 0]} {
-          set best [list $length $extension $rail]
+        set side [expr {$r1 <= $y0 ? "below" : "above"}]
+        if {[set $side] eq "" || $length < [lindex [set $side] 0]} {
+          set $side [list $length $extension $rail]
         }
       }
-      if {$best eq ""} {
-        continue
+      # to the nearest M6 strap of the net on each side that is free
+      foreach best [list $below $above] {
+        if {$best eq ""} {
+          continue
+        }
+        lassign $best - extension rail
+        lassign $extension e0 f0 e1 f1
+        lassign $rail r0 r1
+        odb::dbSBox_create $swire [[ord::get_db_tech] findLayer M5] $e0 $f0 $e1 $f1 STRIPE
+        odb::dbSBox_create $swire $via56 [expr {($x0 + $x1) / 2}] [expr {($r0 + $r1) / 2}] STRIPE
+        lappend blocked [list $e0 $f0 $e1 $f1]
+        incr added
       }
-      lassign $best - extension rail
-      lassign $extension e0 f0 e1 f1
-      lassign $rail r0 r1
-      odb::dbSBox_create $swire [[ord::get_db_tech] findLayer M5] $e0 $f0 $e1 $f1 STRIPE
-      odb::dbSBox_create $swire $via56 [expr {($x0 + $x1) / 2}] [expr {($r0 + $r1) / 2}] STRIPE
-      lappend blocked [list $e0 $f0 $e1 $f1]
-      incr added
     }
     if {$added == 0} {
       lappend unlinked "[$inst getName] $net_name"
     } else {
-      utl::report "Power links: [$inst getName] $net_name, $added of [llength $straps] straps extended to M6"
+      utl::report "Power links: [$inst getName] $net_name, $added extensions of [llength $straps] straps to M6"
       incr links $added
     }
   }
