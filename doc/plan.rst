@@ -304,9 +304,11 @@ The top's tree has to meet three kinds of sink: its own registers, the seven
 copies of the output clock gate, and the six slices, whose views carry an early
 and a late insertion delay (205 and 259 ps at SS for the clocked slice). The
 output registers (``xbar_cfg``, 336 flops) share one clock gate in the RTL but
-stand along the whole east edge. A single gated branch came out 135 ps late, so
-the flow clones that gate into seven copies of at most 48 sinks, each placed at
-the centre of its group. The tree builder balances each slice's pin to the late
+are spread over the die's margins. A single gated branch came out 135 ps late,
+so the flow clones that gate into seven copies of at most 48 sinks, taken in
+order along one axis, each placed at the centre of its group. A group that spans
+both margins puts its copy in the band, far from its flops; grouping in both
+directions is the next step. The tree builder balances each slice's pin to the late
 insertion delay, which leaves the slice's earliest registers ahead of the top's
 and costs every slice-to-top path its hold margin. After the tree each slice's
 pin is delayed with buffers until its arrival plus the early insertion meets the

@@ -135,3 +135,105 @@ port path missed by 3.8 ps at FF (``occ_update[237]`` into the west registers).
 Global routing had no overflow and repaired 1,793 hold endpoints (setup +26.4
 ps), and detailed routing ended with 0 violations after 52 minutes at 7
 threads.
+
+The hold ECO (``make top-eco``) read the routed top against the routed slice's
+views. Threshold-voltage swaps only, as in the slice: cells on paths under 10 ps
+of hold slack went one step slower (SLVT to LVT, LVT to RVT) while setup held::
+
+    Before the ECO: fast  setup WNS    242.9 ps TNS        0.0 ps, hold WNS    -51.1 ps TNS   -4817.0 ps
+    ECO round 0, 1844 cells swapped: fast  setup WNS    242.9 ps TNS        0.0 ps, hold WNS    -40.8 ps TNS   -2561.6 ps
+    ECO round 1, 1 cells swapped: fast  setup WNS    242.9 ps TNS        0.0 ps, hold WNS    -40.8 ps TNS   -2561.6 ps
+
+What is left runs from the slices' ``fin_out`` straight into
+``u_xbar_out.final_grant``, with no cell left to slow. These registers are
+clocked late (the latest port registers, 138 ps after the mean at SS), so the
+paths need delay buffers, placed and routed, or an earlier leaf.
+
+Sign-off
+--------
+
+The slice's first whole run (``signoff run signoff/sch_slice.toml --record -j
+6``, commit e8f4097)::
+
+    FAIL  ir           drop/VSS 1.7169 % (at most 1.5), 12 mV at ingress[5].u_ingress/u_credit/u_macro (89.071, 46.896)
+    FAIL  lvs          wells: 7 n-wells reach no tap (fill every row): 67.068,58.6575 um, 63.828,58.6575 um, ...
+    SIGNOFF FAIL sch_slice (not signed off): 25 passed; failed: ir, lvs
+
+The n-wells sat between the hard placement blockages of the spare-cell reserve,
+which the fill never entered. The final stage now removes those blockages once
+the slice is routed and fills the empty sites, and links each clipped SRAM
+strap to the M6 straps on both sides (commit 69475e4). The second whole run::
+
+    PASS  lvs          7 of 7 items passed
+    PASS  ir           drop/VDD 1.1807 %, drop/VSS 1.4374 % (at most 1.5) at ingress[6].u_ingress/u_credit/u_macro
+    SIGNOFF PASS sch_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Setup +18.0 ps and hold +12.8 ps, power 69.0 mW (60.6 mW in the SRAMs), register
+skew 55.6 ps, port skew 29.6 ps, coverage 100 % and 100 %, mutants 28 of 30 and 17
+of 20.
+
+The top's whole run (``signoff run signoff/lucuma_sch.toml --record -j 8``, the
+top of commit e8f4097, 80 minutes)::
+
+    FAIL  electrical   slew/func/SS: 114 pins over; worst u_xbar_out.xbar_cfg[250]$_SDFF_PN0_/CLK 0.5286 ns (at most 0.32)
+                       capacitance/func/SS: 4 pins over; worst _14495_/Y 52.62 fF (at most 46.08)
+    OPEN  slack        hold/func/FF: -0.040843 ns, u_slice_4/fin_out[43] to u_xbar_out.final_grant[267]$_SDFF_PN0_/D; 161 of 7571 endpoints miss
+    FAIL  clocks       port_skew/func/SS/clk: 0.13831 ns (at most 0.0625), u_xbar_out.final_grant[320]$_SDFF_PN0_/CLK at 0.7759, mean 0.6376
+                       slew/func/TT: 527.1 ps (at most 60), u_xbar_out.xbar_cfg[250]$_SDFF_PN0_/CLK; 145 of 2517 pins over
+    FAIL  lvs          wells: 42 n-wells reach no tap (fill every row): 93.852,166.7925 um, 385.452,70.8075 um, ...
+    FAIL  levels       sch_slice: no run of its own has judged this GDS
+    SIGNOFF FAIL lucuma_sch (not signed off): 24 passed; failed: lvs, clocks, electrical, levels; open: slack
+
+IR drop now passes (0.58 % on VDD, 0.34 % on VSS, against 9.66 % in the first
+pass), and so do crossings with the ring bridge's entries, gate simulation from
+all four starts, DRC, routing, coverage (99.4 % and 99.3 %) and mutants (29 of 30
+and 17 of 20). Setup is +143.4 ps. The 42 n-wells are the slice's reserve
+islands, seven in each slice (385.452, 70.8075 um is 67.068, 58.6575 um of
+``u_slice_2``), and levels fails because the top merged the slice's GDS from
+before commit 69475e4: the slice's fix came while the top's run was going.
+The clock slew of 527 ps is at 16 ``xbar_cfg`` flops in the north margin
+(x 252 to 262 um, y 229 to 231 um), driven by the tree's leaf buffer
+``clkbuf_2_2__f_u_xbar_out.output_clk_clone2`` (BUFx12) at (235.3, 135.0) um in
+the band, 95 um away. The output registers are not along the east edge but in
+both margins, and the cloning orders them along the longer side of their
+bounding box, so the second copy's group spans both margins and its gate stands
+at the group's centroid in the band (266.1, 119.6 um). The copies need groups
+by location in both directions, at the clock tree stage. The other slew misses are placement buffers whose routed loads
+passed the limit, which only a repair after routing reaches.
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - slice
+     - top
+   * - ``make check-final``
+     - PASS, every item
+     - PASS, every item; the link check now follows SI through up to 100
+       buffers and inverters (16 before), and finds every link
+   * - ``make scan-flush``
+     - PASS, 20 chains
+     - PASS, 132 chains with the slice's netlist in all six slices
+   * - ``make reset-x``
+     - PASS
+     - PASS
+   * - ``make ir-drop``
+     - PASS, 1.19 % on VDD and 1.44 % on VSS
+     - FAIL, 4.98 % and 5.99 %, at the slices' centres
+   * - ``make flat-timing``
+     - both levels: setup +48.7 ps, hold -44.5 ps at FF in func (195
+       endpoints) and shift, FAIL
+     -
+
+The own IR check draws each slice's whole 69 mW at one node at its centre,
+where sign-off spreads it over the slice's pins; its top figure is listed as a
+weakness of the check. Flat timing finds the slices 19 ps ahead of the top's
+registers at FF and 21 ps behind them at SS: the BUFx2 stages ahead of the
+slices' clock pins scale with the corner differently from the tree.
+
+Not yet done: the top finished again with the signed-off slice (``make
+top-eco``), delay buffers for the ``final_grant`` hold paths, clock gate copies
+grouped by location in both directions, and a repair of slew after routing.

@@ -174,3 +174,91 @@ violation count. A dash means the stage did not produce the figure.
      - -
      - -
      - ``first_full_pass.rst``
+   * - closure pass, slice rebuilt: SRAM straps, stack gap, repair margins
+     - 6ac69aa
+     - slice
+     - global route
+     - -27.0
+     - -65.7
+     - +19.9
+     - 0
+     - -
+     - -
+     - ``closure_pass.rst``
+   * - closure pass, slice final report and setup ECO (threshold-voltage swaps)
+     - e8f4097
+     - slice
+     - final
+     - +16.0
+     - 0
+     - +12.8
+     - -
+     - 0
+     - 5,940, 56.4 %
+     - ``closure_pass.rst``
+   * - closure pass, first whole sign-off of the slice: lvs wells, ir VSS
+     - e8f4097
+     - slice
+     - sign-off
+     - +18.6
+     - 0
+     - +13.1
+     - -
+     - 0
+     - 5,940, 56.9 %
+     - ``closure_pass.rst``
+   * - closure pass, top rebuilt: cloned clock gate, slice pin delays, port trims, straps at the halo
+     - 339bec2
+     - top
+     - detailed route
+     - +26.4 (global route)
+     - 0
+     - +15.0 (global route)
+     - 0
+     - 0
+     - -
+     - ``closure_pass.rst``
+   * - closure pass, top hold ECO against the routed slice (threshold-voltage swaps)
+     - e8f4097
+     - top
+     - final
+     - +114.8
+     - 0
+     - -40.8
+     - -
+     - 0
+     - -
+     - ``closure_pass.rst``
+   * - closure pass, flat timing on both final levels
+     - e8f4097
+     - both
+     - own checks
+     - +48.7 (flat)
+     - 0
+     - -44.5 (flat)
+     - -
+     - -
+     - -
+     - ``closure_pass.rst``
+   * - closure pass, second whole sign-off of the slice: SIGNOFF PASS
+     - 69475e4
+     - slice
+     - sign-off
+     - +18.0
+     - 0
+     - +12.8
+     - -
+     - 0
+     - 5,940, 56.9 %
+     - ``closure_pass.rst``
+   * - closure pass, whole sign-off of the top after its hold ECO
+     - e8f4097
+     - top
+     - sign-off
+     - +143.4
+     - 0
+     - -40.8
+     - -
+     - 0
+     - 2,664
+     - ``closure_pass.rst``

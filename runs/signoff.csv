@@ -1,15 +1,30 @@
 name,figure,value
+lucuma_sch,bench_grants_per_port_slot,1
+lucuma_sch,bench_occ_to_xbar_cycles,16
+lucuma_sch,cell_area_um2,2663.63
+lucuma_sch,core_area_um2,112139
+lucuma_sch,die_area_um2,112908
+lucuma_sch,excepted_endpoints,216
+lucuma_sch,exceptions,7
+lucuma_sch,hold_slack_ns,-0.040843
+lucuma_sch,max_delays_ns,1.25
+lucuma_sch,period_ns,1.25
+lucuma_sch,power_mw,8.72147
+lucuma_sch,setup_slack_ns,0.14342
+lucuma_sch,synth_cells,11955
+lucuma_sch,timed_endpoints,16114
+lucuma_sch,wire_length_um,575895
 sch_slice,bench_grants_per_port_slot,1
 sch_slice,bench_occ_to_xbar_cycles,16
-sch_slice,cell_area_um2,5912.22
+sch_slice,cell_area_um2,5939.7
 sch_slice,core_area_um2,12643.6
 sch_slice,die_area_um2,13151.8
 sch_slice,excepted_endpoints,0
 sch_slice,exceptions,1
-sch_slice,hold_slack_ns,0.009677
+sch_slice,hold_slack_ns,0.012816
 sch_slice,period_ns,1.25
-sch_slice,power_mw,68.9374
-sch_slice,setup_slack_ns,0.000342
+sch_slice,power_mw,69.0159
+sch_slice,setup_slack_ns,0.01795
 sch_slice,synth_cells,46648
 sch_slice,timed_endpoints,18108
-sch_slice,wire_length_um,265719
+sch_slice,wire_length_um,269090

@@ -10,12 +10,13 @@ set_wire_rc -clock -layer M5
 set ::env(CTS_CLUSTER_SIZE) 16
 set ::env(CTS_CLUSTER_DIAMETER) 20
 
-# The east output registers (336 flops of xbar_cfg) share one clock gate and stand along the
-# whole east edge, 237 um of it. Built as one gated branch, that branch was 135 ps later than
-# the free registers after routing, and its far leaves broke the clock slew limit. The gate is
-# cloned, one copy for every group of at most 48 sinks taken in order along the edge, each copy
-# at its group's centre; every copy has the gate's clock, enable and test enable. Equivalence
-# proves a clock gate as an enable, so the copies are the same logic as the one gate.
+# The output registers (336 flops of xbar_cfg) share one clock gate and are spread over the
+# die's margins. Built as one gated branch, that branch was 135 ps later than the free
+# registers after routing, and its far leaves broke the clock slew limit. The gate is cloned,
+# one copy for every group of at most 48 sinks taken in order along the longer side of their
+# bounding box, each copy at its group's centre; every copy has the gate's clock, enable and
+# test enable. Equivalence proves a clock gate as an enable, so the copies are the same logic.
+# A group can span both margins and put its copy in the band (clone 2 in the closure pass).
 proc clone_clock_gates {max_sinks} {
   set block [ord::get_db_block]
   set cloned 0

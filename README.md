@@ -20,61 +20,67 @@ resets), the implementation plan with its floorplan, budgets and clocking in
 RTL freeze: commit 89324d3. Later RTL changes need a reason from a report, a
 review or a failing test.
 
-Both levels have been taken to a routed database and GDS and judged by
-`signoff run` in modes `func` and `shift` (`runs/first_full_pass.rst`): the
-slice by two whole runs, the top by a whole run whose DRC and mutants had not
-ended when this was written. Nothing
-is signed off yet: each remaining miss stands in `signoff/pending` with its
-figure. The layouts are the routed slice and top of RTL 89324d3, made by the
-flow of commits 64222b3 and 09b10e9; each figure below names the run and the
-commit of the files that ran it, and `runs/runs.rst` lists every run.
+Both levels were rebuilt from the freeze in a closure pass
+(`runs/closure_pass.rst`) and judged by a whole `signoff run` each, in modes
+`func` and `shift`. The slice is the one that the flow of commit 69475e4 builds
+(its final stage ends with the supply links, the fill of the spare-cell reserve
+and a setup ECO). The top was built by the flow of commit 339bec2 against the
+clocked slice's views and closed by the hold ECO of commit e8f4097 against the
+routed slice of e8f4097; the slice's last fix (69475e4) came after, so the top
+must be finished again with it. Each figure below names the run and the commit
+of the files that ran it, and `runs/runs.rst` lists every run.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| grants per port per slot (workload) | >= 1.0 | 1.0 | `signoff run --record`, slice, `+test=workload` | d3475b2 |
-| update to crossbar, idle (cycles) | <= 20 | 16 | same run, `+test=latency` | d3475b2 |
-| slice cells (synthesis) | 26,500 planned, 53,000 limit | 46,648 | `make slice-final` (`runs/slice_layout.rst`) | 64222b3 |
-| top cells (synthesis) | 12,000 planned, 24,000 limit | 11,955 | `make top-final`, first routed top | 09b10e9 |
-| slice utilization at first placement | 52 % | 52.1 % | `make check-final LEVEL=sch_slice` on the slice of 64222b3 | a13f77a |
-| die aspect | 2:1 | 475.20 x 237.60 um | `make check-final LEVEL=lucuma_sch` on the top of 09b10e9 | a13f77a |
-| channels between slices | <= 12 um | 6.10 um | same run | a13f77a |
-| slice setup and hold, routed | >= 0 at SS and FF | +0.3 ps, +9.7 ps | `signoff run --record`, slack | d3475b2 |
-| top setup and hold, routed | >= 0 at SS and FF | +135.9 ps, -71.4 ps (open) | whole `signoff run` of the top, slack | 09b10e9 |
-| flat timing across both levels | >= 0 | setup +67.9 ps, hold -56.3 ps (open) | `make flat-timing` on both routed levels | a13f77a |
-| SLVT share of cells | <= 35 % | 13.9 % slice, 4.3 % top | `make check-final` on both routed levels | a13f77a |
-| scan chain length | <= 300 flops | 207 to 208 (slice), 187 to 212 (top), 132 chains | `make scan-flush` on both final netlists | a13f77a |
-| static IR drop, slice | 1.5 % | 2.27 % (open) | `signoff run --record`, ir | d3475b2 |
-| static IR drop, top | 1.5 % | 9.66 % (open) | whole `signoff run` of the top, ir | 09b10e9 |
-| coverage, slice | 90 % of lines and branches | 100 %, 100 % | `signoff run --record`, coverage | d3475b2 |
-| coverage, top | 90 % of lines and branches | 99.4 %, 99.3 % | `signoff run --only design,bench,coverage` | 104da90 |
-| mutants, slice | 26 of 30 and 14 of 20 | 28 and 17 | `signoff run --record`, mutants | d3475b2 |
-| mutants, top | 26 of 30 and 14 of 20 | 29 and 17 | `signoff run --only mutants` on the RTL and bench of 104da90 | 104da90 |
-| signoff, slice | SIGNOFF PASS | FAIL, 23 passed; gatesim from all ones, routing, IR, slew open | `signoff run --record` (`runs/signoff.csv`) | d3475b2 |
-| signoff, top | SIGNOFF PASS | not ended: DRC and mutants without a verdict; hold, skew, slew, IR open | whole `signoff run` of the top | 09b10e9 |
+| grants per port per slot (workload) | >= 1.0 | 1.0 | whole `signoff run --record` of the slice, `+test=workload` | 69475e4 |
+| update to crossbar, idle (cycles) | <= 20 | 16 | same run, `+test=latency` | 69475e4 |
+| slice cells (synthesis) | 26,500 planned, 53,000 limit | 46,648 | `make slice-final` | 69475e4 |
+| top cells (synthesis) | 12,000 planned, 24,000 limit | 11,955 | `make top-route` | 339bec2 |
+| slice utilization at first placement | 52 % | 52.2 % | `make check-final LEVEL=sch_slice` | 69475e4 |
+| die aspect | 2:1 | 475.20 x 237.60 um | `make check-final LEVEL=lucuma_sch` on the top after its ECO | e8f4097 |
+| channels between slices | <= 12 um | 6.10 um | same run | e8f4097 |
+| slice setup and hold, routed | >= 0 at SS and FF | +18.0 ps, +12.8 ps | whole `signoff run --record` of the slice, slack | 69475e4 |
+| top setup and hold, routed | >= 0 at SS and FF | +143.4 ps, -40.8 ps at FF (open) | whole `signoff run --record` of the top, slack | e8f4097 |
+| flat timing across both levels | >= 0 | setup +48.7 ps, hold -44.5 ps at FF (open) | `make flat-timing` on both final levels | e8f4097 |
+| SLVT share of cells | <= 35 % | 13.9 % slice, 4.0 % top | `make check-final` on both final levels | 69475e4, e8f4097 |
+| scan chain length | <= 300 flops | 207 to 208 (slice), 187 to 212 (top), 132 chains | `make scan-flush` on both final netlists | e8f4097 |
+| static IR drop, slice | 1.5 % | 1.44 % (VSS), 1.18 % (VDD) | whole `signoff run --record` of the slice, ir | 69475e4 |
+| static IR drop, top | 1.5 % | 0.58 % (VDD), 0.34 % (VSS) | whole `signoff run --record` of the top, ir | e8f4097 |
+| coverage, slice | 90 % of lines and branches | 100 %, 100 % | whole `signoff run --record` of the slice, coverage | 69475e4 |
+| coverage, top | 90 % of lines and branches | 99.4 %, 99.3 % | whole `signoff run --record` of the top, coverage | e8f4097 |
+| mutants, slice | 26 of 30 and 14 of 20 | 28 and 17 | whole `signoff run --record` of the slice, mutants | 69475e4 |
+| mutants, top | 26 of 30 and 14 of 20 | 29 and 17 | whole `signoff run --record` of the top, mutants | e8f4097 |
+| signoff, slice | SIGNOFF PASS | SIGNOFF PASS, 27 passed | `signoff run --record` (`runs/signoff.csv`) | 69475e4 |
+| signoff, top | SIGNOFF PASS | FAIL, 24 passed; lvs, clocks, electrical and levels failed, slack open | `signoff run --record` (`runs/signoff.csv`) | e8f4097 |
 
 Closed: the specification (with the five cases of the second plan review,
 DR-11 to DR-15), the model, the RTL of both levels, the testbench (eleven runs)
 and a unit bench of the ring bridge, constraints for modes `func` and `shift`,
-the flow of both levels to GDS with scan stitching and clock trees, and the
-project's own checks: scan flush through all 132 chains, a four-state reset
-simulation of both final netlists, flat timing, IR drop and the floorplan, Vt
-and scan targets. At the slice every sign-off check but routing, IR drop and
-slew passed.
+the flow of both levels to GDS with scan stitching, clock trees and ECO stages,
+and the project's own checks: scan flush through all 132 chains, a four-state
+reset simulation of both final netlists, the floorplan, Vt and scan targets and
+the slice's IR drop. The slice is signed off: its whole run at commit 69475e4 gave SIGNOFF PASS.
 
-Open, each in `signoff/pending`: the slice's six M4 spacing markers at the
-abutted credit SRAMs (the floorplan leaves a gap from commit e395042 on, not yet
-rerun), IR drop at both levels, 47 slew misses in `u_sweep`; at the top the
-hold misses from the slices into `u_xbar_out` and its gated clock branch, port
-register skew, slew and capacitance, and the reruns of crossings and gate
-simulation after their fixes. The layouts of this pass were made before the
-scan port buffers got names of their own, and were renamed in place
-(`runs/first_full_pass.rst`). Some mutants survive that the pins do not show:
-at the top the node's busy window, the register block's busy flag after a
-refused access and one saturated reload (the bridge's serving flag is caught by
-the unit bench); in the slice the pair-access accept while a write is in
-progress, the unreachable underflow flag, the sweep's active flag at the fixed
-reset phase and the arbiter's iteration-1 hold. Figures on SRAM paths and power
-rest on the SRAMs' typical-only views and are estimates.
+Open, each in `signoff/pending`: at the top the hold misses from the slices'
+`fin_out` into `u_xbar_out.final_grant` (-40.8 ps at FF, 161 endpoints), which
+need delay buffers that the threshold-voltage ECO cannot give; port register
+skew (138 ps against 62.5 ps, `final_grant` late) and clock slew (527 ps
+against 60 ps) at `xbar_cfg` flops whose leaf buffer stands 95 um away, because
+the clock gate's copies group their sinks along one axis only; slew and capacitance misses after routing; and two items that follow from
+the order of the last runs: the top merged the slice's GDS from before its last
+fix, so lvs finds the slice's old n-well islands (42, seven in each slice) and
+levels finds a slice GDS that no slice run judged. `make top-eco` merges the
+signed-off slice. Flat timing shows the same hold misses (-44.5 ps at FF). The
+project's own IR check of the top reads 5.99 % at the slices' centres, where it
+draws each slice's current at one node, against sign-off's 0.58 %.
+
+Some mutants survive that the pins do not show: at the top the node's busy
+window, the register block's busy flag after a refused access and one saturated
+reload (the bridge's serving flag is caught by the unit bench); in the slice
+the pair-access accept while a write is in progress, the unreachable underflow
+flag, the sweep's active flag at the fixed reset phase and the arbiter's
+iteration-1 hold. Figures on SRAM paths and power rest on the SRAMs'
+typical-only views and are estimates.
 
 ## Tools
 
@@ -100,9 +106,10 @@ CI_MUTANTS=1` adds them).
 
 | target | result |
 |---|---|
-| `make slice-synth`, `slice-floorplan`, `slice-place`, `slice-cts`, `slice-grt`, `slice-route`, `slice-final` | slice databases, netlist, SPEF and GDS in `build/sch_slice/` |
+| `make slice-synth`, `slice-floorplan`, `slice-place`, `slice-cts`, `slice-grt`, `slice-route`, `slice-final` | slice databases, netlist, SPEF and GDS in `build/sch_slice/`; the final stage links stacked SRAMs' straps, fills the spare-cell reserve and ends with a setup ECO |
 | `make slice-views` | slice LEF and Liberty per corner from its furthest stage, in `build/sch_slice/views/` |
-| `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | top databases, netlist, SPEF and GDS with the slices merged, in `build/lucuma_sch/` |
+| `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | top databases, netlist, SPEF and GDS with the slices merged, in `build/lucuma_sch/`, built against the clocked slice's views |
+| `make top-eco` | the top's hold ECO against the routed slice's views, with its final report and GDS in `build/lucuma_sch/results/asap7/lucuma_sch/eco/`, which sign-off reads |
 | `make slice-clocks-final`, `top-clocks` | clock insertion delay and skew at SS and FF |
 | `make scan-flush`, `reset-x`, `flat-timing`, `ir-drop`, `check-final` (`LEVEL=sch_slice` or `lucuma_sch`) | the project's own checks; each has a `-broken` twin that must fail |
 | `make unit-bench` | the ring bridge's unit bench |
