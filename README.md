@@ -69,8 +69,9 @@ against 60 ps) at `xbar_cfg` flops whose leaf buffer stands 95 um away, because
 the clock gate's copies group their sinks along one axis only; slew and capacitance misses after routing; and two items that follow from
 the order of the last runs: the top merged the slice's GDS from before its last
 fix, so lvs finds the slice's old n-well islands (42, seven in each slice) and
-levels finds a slice GDS that no slice run judged. `make top-eco` merges the
-signed-off slice. Flat timing shows the same hold misses (-44.5 ps at FF). The
+levels finds a slice GDS that no slice run judged. `make top-eco` rebuilds the
+top with the signed-off slice (from its clock tree stage, whose script has
+changed since). Flat timing shows the same hold misses (-44.5 ps at FF). The
 project's own IR check of the top reads 5.99 % at the slices' centres, where it
 draws each slice's current at one node, against sign-off's 0.58 %.
 
