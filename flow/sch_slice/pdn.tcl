@@ -20,9 +20,11 @@ add_pdn_connect -grid core -layers {M5 M6}
 # SRAMs
 # Their supply rails run on M4 along the macro. The core's M5 straps, 5.4 um apart, left a VOQ
 # SRAM (5.5 um wide) on a single strap and 2.3 % of static drop, so each SRAM gets its own M5
-# straps every 1.08 um, down to its rails and up to the core's M6 straps.
+# straps every 1.08 um, down to its rails and up to the core's M6 straps. In y the grid's halo
+# stays under half the stack gap: with 2 um the grids of a stack clipped each other's straps,
+# and four credit SRAMs reached no M6 strap (PSM-0069).
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram7_64x21 fakeram7_64x28} \
-  -orient {R0 MY MX R180} -halo {2.0 2.0 2.0 2.0}
+  -orient {R0 MY MX R180} -halo {2.0 0.1 2.0 0.1}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.54
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}

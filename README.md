@@ -60,6 +60,10 @@ the flow of both levels to GDS with scan stitching, clock trees and ECO stages,
 and the project's own checks: scan flush through all 132 chains, a four-state
 reset simulation of both final netlists, the floorplan, Vt and scan targets and
 the slice's IR drop. The slice is signed off: its whole run at commit 69475e4 gave SIGNOFF PASS.
+After that run the SRAM grid's halo in y was cut to 0.1 um, under half the stack
+gap, so that the supplies are whole from the floorplan on and CI's placement gate
+passes. A slice built from that commit on is a new layout that no sign-off run
+has judged yet; the signed-off one is the slice of 69475e4.
 
 Open, each in `signoff/pending`: at the top the hold misses from the slices'
 `fin_out` into `u_xbar_out.final_grant` (-40.8 ps at FF, 161 endpoints), which
