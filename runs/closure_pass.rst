@@ -237,3 +237,18 @@ slices' clock pins scale with the corner differently from the tree.
 Not yet done: the top finished again with the signed-off slice (``make
 top-eco``), delay buffers for the ``final_grant`` hold paths, clock gate copies
 grouped by location in both directions, and a repair of slew after routing.
+
+CI gate
+-------
+
+``bash .ci/run`` on a clean clone of e94cde3 passed the bench and coverage at
+both levels, then stopped at the slice's placement gate::
+
+    GATE FAIL: power grid VSS: PSM-0069
+
+The SRAM grids of a stack still clipped each other's straps at global
+placement; the final stage only links them after routing. With the SRAM grid's
+halo in y at 0.1 um, under half the 0.288 um stack gap, a fresh ``make ci-flow``
+gave ``GATE PASS (func)`` with every shape on VDD and VSS connected (commit
+4c65b49). The rest of CI was not run again after that change. The signed-off
+slice is the one of 69475e4; a slice built from 4c65b49 on has not been judged.

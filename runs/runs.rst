@@ -262,3 +262,14 @@ violation count. A dash means the stage did not produce the figure.
      - 0
      - 2,664
      - ``closure_pass.rst``
+   * - CI placement gate on a clean clone: supplies open at global placement, then passing with the SRAM grid halo at 0.1 um in y
+     - 4c65b49
+     - slice
+     - global placement
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``closure_pass.rst``
