@@ -11,7 +11,7 @@ endif
 
 .DEFAULT_GOAL := slice-place
 .PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-final \
-        slice-clocks-cts slice-clocks-final slice-route-image slice-outline slice-timing slice-image ci-flow \
+        slice-clocks-cts slice-clocks-final slice-rc-correlation slice-route-image slice-outline slice-timing slice-image ci-flow \
         slice-gate check-floorplan check-floorplan-broken ci ci-bench ci-top-synth ci-early
 
 # slice
@@ -39,7 +39,8 @@ ORFS_SLICE = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(SLICE_
 content_hash = $(firstword $(shell (echo '$(2)'; for file in $(1); do echo "$$file"; \
   cat "$$file" 2>/dev/null || echo missing; done) | sha256sum))
 
-SLICE_COMMON = $(SLICE_CONFIG) $(SLICE_FLOW)/rtl.mk
+# The wire estimates serve every stage from synthesis on.
+SLICE_COMMON = $(SLICE_CONFIG) $(SLICE_FLOW)/rtl.mk $(SLICE_FLOW)/parasitics.tcl
 SYNTH_HASH := $(call content_hash,$(SLICE_COMMON) $(SLICE_RTL_FILES) $(SLICE_SDC),$(DONT_USE_CELLS) $(FLOW_HOME))
 FLOORPLAN_HASH := $(call content_hash,$(SLICE_COMMON) $(SLICE_FLOW)/macro_place.tcl $(SLICE_FLOW)/pins.tcl \
   $(SLICE_FLOW)/scan_replace.tcl $(CURDIR)/flow/common/scan.tcl $(SLICE_FLOW)/eco_reserve.tcl \
@@ -48,7 +49,7 @@ PLACE_HASH := $(call content_hash,$(SLICE_COMMON) $(SLICE_FLOW)/pin_exclusions.t
   $(SLICE_FLOW)/post_global_place.tcl $(CURDIR)/flow/common/scan_enable.tcl \
   $(CURDIR)/flow/common/connect_supplies.tcl,$(FLOORPLAN_HASH) $(PLACE_UNTIL))
 
-CTS_HASH := $(call content_hash,$(SLICE_FLOW)/cts.mk $(SLICE_FLOW)/parasitics.tcl $(SLICE_FLOW)/pre_cts.tcl \
+CTS_HASH := $(call content_hash,$(SLICE_FLOW)/cts.mk $(SLICE_FLOW)/pre_cts.tcl \
   $(SLICE_FLOW)/post_cts.tcl $(CURDIR)/flow/common/macro_clock.tcl $(CURDIR)/flow/common/slack.tcl \
   $(CURDIR)/flow/common/connect_supplies.tcl,$(PLACE_HASH))
 GRT_HASH := $(call content_hash,$(SLICE_FLOW)/route.mk $(SLICE_FLOW)/pre_global_route.tcl \
@@ -153,6 +154,14 @@ slice-clocks-final: $(FINAL_STAMP)
 slice-route-image: $(ROUTE_STAMP)
 	$(ORFS_SLICE) run RUN_SCRIPT=$(CURDIR)/flow/common/save_layout.tcl RUN_LOG_NAME_STEM=5_4_image \
 	  IMAGE_ODB=5_2_route.odb IMAGE_ROUTING=1 IMAGE_FILE=$(CURDIR)/runs/sch_slice_route.png
+
+# Placement wire estimates against extraction on the routed slice, signal and clock nets
+RC_DIR = $(SLICE_WORK)/rc_correlation
+slice-rc-correlation: $(FINAL_STAMP)
+	$(ORFS_SLICE) run RUN_SCRIPT=$(CURDIR)/scripts/rc_correlation.tcl RUN_LOG_NAME_STEM=6_4_rc_correlation \
+	  CORNERS= CORNER=WC RC_ODB=$(SLICE_RESULTS)/6_final.odb RC_SDC=$(SLICE_SDC) RC_DIR=$(RC_DIR)
+	python3 $(CURDIR)/scripts/rc_correlation.py $(RC_DIR)/estimate.spef $(SLICE_RESULTS)/6_final.spef \
+	  $(RC_DIR)/clock_nets.txt | tee $(RC_DIR)/correlation.txt
 
 # Outline for the utilization target, from the synthesized netlist
 slice-outline: $(SYNTH_STAMP)

@@ -92,4 +92,8 @@ set_input_delay {*}$outside -max $input_budget $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set outputs [slice_objects ports {fin_out[*]}]
 set_output_delay {*}$outside -max $output_budget $outputs
-set_output_delay {*}$outside -min 0 $outputs
+
+# The final grants go straight into the top's crossbar registers with no logic between, so
+# the slice holds them at least 40 ps past its mean clock arrival and the top's hold repair
+# only covers the skew of its own tree.
+set_output_delay {*}$outside -min -40 $outputs

@@ -77,3 +77,8 @@ min = 1.0
 [[goal]]
 figure = "bench_occ_to_xbar_cycles"
 max = 20
+
+# outline, fixed at RTL freeze: 475.20 x 237.60 um, twice as wide as tall, six slices at 52 % with 6.10 um channels
+[[goal]]
+figure = "die_area_um2"
+max = 112908

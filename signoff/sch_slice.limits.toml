@@ -25,3 +25,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# outline, fixed at RTL freeze: 149.42 x 88.02 um, the slice at 52 % utilization from its first synthesis
+[[goal]]
+figure = "die_area_um2"
+max = 13152
