@@ -29,7 +29,7 @@ include $(SLICE_FLOW)/rtl.mk
 # instantiated clock gates and the port driver model.
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R
 
-ORFS_SLICE = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(SLICE_CONFIG) \
+ORFS_SLICE = $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) DESIGN_CONFIG=$(SLICE_CONFIG) \
   WORK_HOME=$(SLICE_WORK) NUM_CORES=$(NUM_CORES) SLICE_RTL=$(SLICE_RTL) \
   DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
@@ -201,27 +201,58 @@ ci-flow:
 	$(MAKE) --no-print-directory slice-gate check-floorplan check-floorplan-broken PLACE_UNTIL=global \
 	  SKIP_REPORT_METRICS=1
 
-# CI: bench and coverage, the bridge's unit bench, flow gate, then each level's constraints
-# before routing, stopping at the first failure. Mutants take 8 to 18 minutes a level and run in
-# each level's whole sign-off; CI_MUTANTS=1 adds them here.
+# CI: each level's bench, coverage and mutants, the bridge's unit bench, and the slice's flow gate
+# followed by each level's constraints before routing. The branches run side by side, 14 cores in
+# all, each in a folder of its own, and every branch runs to its end. CI then lists the steps that
+# passed and fails if any did not.
 
 CI_WORK ?= $(CURDIR)/build/ci
-CI_MUTANTS ?= 0
+CI_BENCH_CHECKS = lock,design,bench,coverage,mutants
+CI_BENCH_CORES ?= 5
+CI_FLOW_CORES ?= 4
 CI_CORES ?= 8
-comma := ,
-CI_BENCH_CHECKS = lock,design,bench,coverage$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
 SIGNOFF = signoff run -j $(CI_CORES)
+CI_STEPS = unit-bench unit-bench-broken ci-bench-top ci-bench-slice ci-flow ci-early
+ci_passed = mkdir -p $(CI_WORK)/passed && touch $(CI_WORK)/passed/$(1)
 
-# CI places the slice in a folder of its own, so that it never disturbs build/sch_slice.
+.PHONY: ci-unit ci-bench-top ci-bench-slice ci-gate
+
 ci:
-	$(MAKE) --no-print-directory ci-bench
-	$(MAKE) --no-print-directory unit-bench unit-bench-broken UNIT_WORK=$(CI_WORK)/unit
-	$(MAKE) --no-print-directory ci-flow SLICE_WORK=$(CI_WORK)/sch_slice
-	$(MAKE) --no-print-directory ci-early SLICE_WORK=$(CI_WORK)/sch_slice
+	rm -rf $(CI_WORK)/passed
+	@status=0; \
+	$(MAKE) --no-print-directory -k -j 4 --output-sync=target ci-unit ci-bench ci-gate || status=$$?; \
+	passed=""; missed=""; \
+	for step in $(CI_STEPS); do \
+	  if [ -e $(CI_WORK)/passed/$$step ]; then passed="$$passed $$step"; else missed="$$missed $$step"; fi; \
+	done; \
+	echo "ci passed:$${passed:- none}"; \
+	if [ -n "$$missed" ]; then echo "ci failed or not run:$$missed"; exit 1; fi; \
+	exit $$status
 
-ci-bench:
-	$(SIGNOFF) signoff/lucuma_sch.toml --only $(CI_BENCH_CHECKS) --out $(CI_WORK)/top_bench
-	$(SIGNOFF) signoff/sch_slice.toml --only $(CI_BENCH_CHECKS) --out $(CI_WORK)/slice_bench
+ci-unit:
+	$(MAKE) --no-print-directory unit-bench UNIT_WORK=$(CI_WORK)/unit
+	@$(call ci_passed,unit-bench)
+	$(MAKE) --no-print-directory unit-bench-broken UNIT_WORK=$(CI_WORK)/unit
+	@$(call ci_passed,unit-bench-broken)
+
+ci-bench: ci-bench-top ci-bench-slice
+
+ci-bench-top:
+	signoff run -j $(CI_BENCH_CORES) signoff/lucuma_sch.toml --only $(CI_BENCH_CHECKS) --out $(CI_WORK)/top_bench
+	@$(call ci_passed,$@)
+
+ci-bench-slice:
+	signoff run -j $(CI_BENCH_CORES) signoff/sch_slice.toml --only $(CI_BENCH_CHECKS) --out $(CI_WORK)/slice_bench
+	@$(call ci_passed,$@)
+
+# CI places the slice in a folder of its own, so that it never disturbs build/sch_slice. The
+# stages hand the flow's make several goals at once, which must run in order, so this branch
+# runs with -j 1 and the flow's tools take the threads.
+ci-gate:
+	$(MAKE) --no-print-directory -j 1 ci-flow SLICE_WORK=$(CI_WORK)/sch_slice NUM_CORES=$(CI_FLOW_CORES)
+	@$(call ci_passed,ci-flow)
+	$(MAKE) --no-print-directory -j 1 ci-early SLICE_WORK=$(CI_WORK)/sch_slice CI_CORES=$(CI_FLOW_CORES)
+	@$(call ci_passed,ci-early)
 
 # The top without the slice views: sch_slice is a black box with its RTL's ports, which is
 # all that the early check of the top's constraints needs. The SRAM libraries stay in, because
@@ -246,3 +277,6 @@ ci-early: ci-top-synth
 # own checks (scan flush, four-state reset, flat timing, IR drop, floorplan) and unit benches
 -include scripts/checks.mk
 -include tests/unit.mk
+
+-include scripts/signoff.mk
+-include eco/eco.mk

@@ -99,13 +99,15 @@ Only SIGNOFF PASS from `signoff run` counts as signed off.
     bash .ci/run
 
 This installs what is missing from the distribution's packages and runs
-`make ci`: the testbench and coverage at both levels through `signoff run --only
-lock,design,bench,coverage`, the ring bridge's unit bench and its broken twin,
-the slice flow through global placement with its gate (unconstrained endpoints,
-unmatched constraints, illegal macros, open supplies) and the floorplan check
-with its broken case, and `signoff run --early` on both levels. Mutants take 8
-to 18 minutes a level and run in each level's whole sign-off (`make ci
-CI_MUTANTS=1` adds them).
+`make ci`: the testbench, coverage and mutants at both levels through `signoff
+run --only lock,design,bench,coverage,mutants`, the ring bridge's unit bench and
+its broken twin, the slice flow through global placement with its gate
+(unconstrained endpoints, unmatched constraints, illegal macros, open supplies)
+and the floorplan check with its broken case, and `signoff run --early` on both
+levels. The two bench runs and the flow run side by side on 5, 5 and 4 cores,
+and CI ends with the list of steps that passed. On a clean clone it took 20
+minutes, the top's mutants (19 minutes) being the longest step, while other
+layout runs kept the machine's load at 12 to 16 on its 15 cores.
 
 ## Build
 
