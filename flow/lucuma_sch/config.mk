@@ -25,6 +25,9 @@ export ADDITIONAL_LEFS = $(SLICE_VIEWS)/sch_slice.lef
 SLICE_VIEW_CORNER = $(if $(filter BC,$(CORNER)),fast,$(if $(filter TC,$(CORNER)),typical,slow))
 export ADDITIONAL_LIBS = $(SLICE_VIEWS)/sch_slice_$(SLICE_VIEW_CORNER).lib
 
+# wire estimates, every stage
+export LAYER_PARASITICS_FILE = $(TOP_DIR)/parasitics.tcl
+
 # timing corners, each with its own view of the slice
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/sch_slice_slow.lib

@@ -38,7 +38,7 @@ slice-abstract: slice-views
 # Each corner's Liberty is written in a session of its own, because with several corners
 # loaded every view gets the slow clock-to-output and the top's hold looks better than it is.
 # $(1) view, $(2) platform corner, $(3) 1 to write the LEF as well
-slice_view = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(SLICE_CONFIG) \
+slice_view = $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) DESIGN_CONFIG=$(SLICE_CONFIG) \
   WORK_HOME=$(SLICE_VIEWS)/work NUM_CORES=$(TOP_CORES) SLICE_RTL=$(SLICE_RTL) \
   DONT_USE_CELLS='$(DONT_USE_CELLS)' run RUN_SCRIPT=$(TOP_FLOW)/slice_abstract.tcl \
   RUN_LOG_NAME_STEM=view_$(1) CORNERS= CORNER=$(2) ABSTRACT_CORNER=$(1) ABSTRACT_LEF=$(3) \
@@ -55,14 +55,14 @@ $(VIEWS_STAMP):
 
 # top stages
 
-ORFS_TOP = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
+ORFS_TOP = $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
   WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_CORES) TOP_RTL=$(TOP_RTL) SLICE_VIEWS=$(SLICE_VIEWS) SLICE_WORK=$(SLICE_WORK) \
   DONT_USE_CELLS='$(DONT_USE_CELLS)'
 top_report = $(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/common/cell_report.tcl RUN_LOG_NAME_STEM=$(1) REPORT_ODB=$(2)
 
 # Every stage hashes the views' content. A stage target first brings the views up to date
 # and then builds its stamp in a second make, which reads the views as they are then.
-TOP_COMMON = $(TOP_CONFIG) $(TOP_FLOW)/rules.mk
+TOP_COMMON = $(TOP_CONFIG) $(TOP_FLOW)/rules.mk $(TOP_FLOW)/parasitics.tcl
 TOP_SYNTH_HASH := $(call content_hash,$(TOP_COMMON) $(TOP_RTL_FILES) $(TOP_SDC) $(SLICE_VIEW_FILES), \
   $(DONT_USE_CELLS) $(FLOW_HOME))
 TOP_FLOORPLAN_HASH := $(call content_hash,$(TOP_COMMON) $(TOP_FLOW)/plan.tcl $(TOP_FLOW)/floorplan.tcl \
@@ -70,7 +70,8 @@ TOP_FLOORPLAN_HASH := $(call content_hash,$(TOP_COMMON) $(TOP_FLOW)/plan.tcl $(T
   $(TOP_FLOW)/pdn.tcl,$(TOP_SYNTH_HASH))
 TOP_PLACE_HASH := $(call content_hash,$(TOP_COMMON) $(TOP_FLOW)/scan_stitch.tcl $(TOP_FLOW)/scan_enable.tcl \
   $(CURDIR)/flow/common/scan_enable.tcl $(CURDIR)/flow/common/connect_supplies.tcl,$(TOP_FLOORPLAN_HASH))
-TOP_CTS_HASH := $(call content_hash,$(TOP_COMMON) $(TOP_FLOW)/clock_tree.tcl $(TOP_FLOW)/post_cts.tcl,$(TOP_PLACE_HASH))
+TOP_CTS_HASH := $(call content_hash,$(TOP_COMMON) $(TOP_FLOW)/clock_tree.tcl $(TOP_FLOW)/post_cts.tcl \
+  $(CURDIR)/flow/common/macro_clock.tcl,$(TOP_PLACE_HASH))
 TOP_GRT_HASH := $(call content_hash,$(TOP_COMMON) $(TOP_FLOW)/global_route.tcl,$(TOP_CTS_HASH))
 TOP_ROUTE_HASH := $(call content_hash,$(TOP_COMMON),$(TOP_GRT_HASH))
 TOP_FINAL_HASH := $(call content_hash,$(TOP_COMMON) $(TOP_FLOW)/final_report.tcl $(TOP_FLOW)/final_timing.tcl \
@@ -84,13 +85,14 @@ TOP_GRT_STAMP = $(TOP_STAMPS)/grt-$(TOP_GRT_HASH)
 TOP_ROUTE_STAMP = $(TOP_STAMPS)/route-$(TOP_ROUTE_HASH)
 TOP_FINAL_STAMP = $(TOP_STAMPS)/final-$(TOP_FINAL_HASH)
 
-# The top is built against the views of the clocked slice, so that it can start while the slice
-# routes. The hold ECO then closes it against the routed slice's views (top-eco).
-TOP_STAGE_VIEWS = $(SLICE_WORK)/views_cts
-
+# The top is built against the views of the routed slice from its first stage, and each stage
+# first brings the slice up to date, so that the top never merges a slice that its own stages
+# did not time. A top built against the clocked slice's views met the routed slice's views only
+# at its last ECO, where no placement or routing could change.
 top-synth top-floorplan top-place top-cts top-grt top-route top-final:
-	$(MAKE) --no-print-directory slice-views SLICE_VIEW_SOURCE=4_cts SLICE_VIEWS=$(TOP_STAGE_VIEWS)
-	$(MAKE) --no-print-directory $(subst top-,top-stamp-,$@) SLICE_VIEWS=$(TOP_STAGE_VIEWS)
+	$(MAKE) --no-print-directory slice-final
+	$(MAKE) --no-print-directory slice-views SLICE_VIEW_SOURCE=6_final
+	$(MAKE) --no-print-directory $(subst top-,top-stamp-,$@)
 
 top-stamp-synth: $(TOP_SYNTH_STAMP)
 top-stamp-floorplan: $(TOP_FLOORPLAN_STAMP)
