@@ -104,58 +104,66 @@ ORFS_LEVEL = $(if $(filter sch_slice,$(LEVEL)),$(ORFS_SLICE),$(ORFS_TOP))
 CHECK_RESULTS = $(if $(filter sch_slice,$(LEVEL)),$(CHECK_SLICE_RESULTS),$(CHECK_TOP_RESULTS))
 CHECK_SDC = $(if $(filter sch_slice,$(LEVEL)),$(SLICE_SDC),$(TOP_SDC))
 
-# A figure of sign-off's last run of a level, or nothing
+# sign-off's last run of each level
 SIGNOFF_OUT ?= $(CURDIR)/build/signoff
-signoff_figure = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"][sys.argv[2]])' \
-  $(SIGNOFF_OUT)/$(1)/report.json $(2) 2>/dev/null)
 
 # IR drop
 
 # IR_STAGE=final reads the final database and its extracted parasitics, IR_STAGE=place the
 # placed database with estimated parasitics. Power is taken at the typical corner, as sign-off
 # takes it. The cells' power is sign-off's figure when its power run of the level exists, else
-# an estimate at IR_ACTIVITY toggles per clock cycle on the inputs. The top's slices each draw
-# sign-off's figure of the slice, else the slice's own IR run's total.
+# an estimate at IR_ACTIVITY toggles per clock cycle on the inputs. Each slice at the top draws
+# the current map that the slice's own run leaves in IR_WORK, and the top's drop is added to the
+# slice's against the specification's limit, which the two levels share.
 .PHONY: ir-drop ir-drop-broken
 IR_STAGE ?= final
 IR_WORK ?= $(CURDIR)/build/ir_drop
 IR_THREADS ?= 2
 IR_ACTIVITY ?= 0.2
 IR_SRAM_MW = 1.5
-IR_LIMIT_PCT = 1.5
+IR_BUDGET_PCT = 3
 IR_BUMP_PITCH ?= 50
 IR_BUMP_SIZE ?= 16
+IR_SLICE_WORK = $(IR_WORK)/sch_slice
+
+# Each level's share of the limit stands in its sign-off limits.
+IR_LIMIT_PCT = $(shell python3 -c 'import sys, tomllib; \
+  print(tomllib.load(open(sys.argv[1], "rb"))["limits"]["ir_drop_pct"])' $(CURDIR)/signoff/$(LEVEL).limits.toml)
+
+IR_RESULTS_sch_slice ?= $(CHECK_SLICE_RESULTS)
+IR_RESULTS_lucuma_sch ?= $(if $(filter final,$(IR_STAGE)),$(CHECK_TOP_FINAL),$(CHECK_TOP_RESULTS))
 ifeq ($(IR_STAGE),final)
-  IR_ODB = $(if $(filter sch_slice,$(LEVEL)),$(CHECK_SLICE_RESULTS),$(CHECK_TOP_FINAL))/6_final.odb
-  IR_SPEF = $(if $(filter sch_slice,$(LEVEL)),$(CHECK_SLICE_RESULTS),$(CHECK_TOP_FINAL))/6_final.spef
+  IR_ODB = $(IR_RESULTS_$(LEVEL))/6_final.odb
+  IR_SPEF = $(IR_RESULTS_$(LEVEL))/6_final.spef
 else ifeq ($(IR_STAGE),place)
-  IR_ODB = $(CHECK_RESULTS)/3_place.odb
+  IR_ODB = $(IR_RESULTS_$(LEVEL))/3_place.odb
   IR_SPEF =
 else
   $(error IR_STAGE is final or place)
 endif
 IR_CELL_MW = $(shell python3 -c 'import json, sys; figures = json.load(open(sys.argv[1]))["figures"]; \
   print(figures["power_mw"] - figures.get("macro_power_mw", 0))' $(SIGNOFF_OUT)/$(LEVEL)/report.json 2>/dev/null)
-IR_SLICE_MW = $(if $(filter lucuma_sch,$(LEVEL)),$(or $(call signoff_figure,sch_slice,power_mw),$(shell \
-  sed -n 's/^power_mw //p' $(IR_WORK)/sch_slice/result.txt 2>/dev/null)))
 
 ir_run = $(ORFS_LEVEL) run RUN_SCRIPT=$(CURDIR)/scripts/ir_drop.tcl RUN_LOG_NAME_STEM=ir_drop \
   LOG_DIR=$(1) NUM_CORES=$(IR_THREADS) CORNERS= CORNER=TC IR_WORK=$(1) IR_ODB=$(IR_ODB) IR_SPEF=$(IR_SPEF) \
   IR_SDC=$(CHECK_SDC) SIGNOFF_MODE=func IR_ACTIVITY=$(IR_ACTIVITY) IR_CELL_MW=$(IR_CELL_MW) \
-  IR_SRAM_MW=$(IR_SRAM_MW) IR_SLICE_MW=$(IR_SLICE_MW) IR_LIMIT_PCT=$(2) IR_BUMP_PITCH=$(IR_BUMP_PITCH) \
-  IR_BUMP_SIZE=$(IR_BUMP_SIZE) IR_CASE=$(3)
+  IR_SRAM_MW=$(IR_SRAM_MW) IR_SLICE_WORK=$(IR_SLICE_WORK) IR_LIMIT_PCT=$(IR_LIMIT_PCT) \
+  IR_BUDGET_PCT=$(IR_BUDGET_PCT) IR_BUMP_PITCH=$(IR_BUMP_PITCH) IR_BUMP_SIZE=$(IR_BUMP_SIZE) IR_CASE=$(2)
+
+ir_slice_ready = $(if $(filter lucuma_sch,$(LEVEL)),$(if $(wildcard $(IR_SLICE_WORK)/VDD.map),,$(error \
+  the top needs the slice's current map: run make ir-drop LEVEL=sch_slice first)))
 
 ir-drop:
-	$(if $(filter lucuma_sch,$(LEVEL)),$(if $(IR_SLICE_MW),,$(error the top needs the slice's power: \
-	  run make ir-drop LEVEL=sch_slice first)))
-	$(call ir_run,$(IR_WORK)/$(LEVEL),$(IR_LIMIT_PCT))
+	$(ir_slice_ready)
+	$(call ir_run,$(IR_WORK)/$(LEVEL))
 
-# The check must fail on a grid with missing vias.
+# The check must fail on a grid with missing vias, on VDD at its own level and, at the top, on
+# both levels' sum.
 ir-drop-broken:
-	$(if $(filter lucuma_sch,$(LEVEL)),$(if $(IR_SLICE_MW),,$(error the top needs the slice's power: \
-	  run make ir-drop LEVEL=sch_slice first)))
-	! $(call ir_run,$(IR_WORK)/$(LEVEL)_broken,$(IR_LIMIT_PCT),$(CURDIR)/tests/cases/ir_drop_broken.tcl)
-	grep -q "^FAIL VDD" $(IR_WORK)/$(LEVEL)_broken/result.txt
+	$(ir_slice_ready)
+	! $(call ir_run,$(IR_WORK)/$(LEVEL)_broken,$(CURDIR)/tests/cases/ir_drop_broken.tcl)
+	grep -q "^FAIL VDD $(LEVEL) " $(IR_WORK)/$(LEVEL)_broken/result.txt
+	$(if $(filter lucuma_sch,$(LEVEL)),grep -q "^FAIL VDD levels " $(IR_WORK)/$(LEVEL)_broken/result.txt)
 
 # floorplan, Vt and scan targets of a level's final database
 
