@@ -541,3 +541,57 @@ arbiter's room register in cycle ``c0 + 15``. Until then the arbiter counts it
 as issued and not yet charged. A pair access is answered by ``cfg_done`` once its read-modify-write
 has written the SRAM, and a new request may follow in the cycle after
 ``cfg_done``.
+
+Credit-cap revision
+-------------------
+
+The credit-cap revision limits the burst that an idle pair can bank. It differs
+from the base revision only in what the frame sweep writes back. With ``C`` the
+credit that the sweep reads and ``R`` the reservation in the same word, it
+writes::
+
+    credit = min(C + R, 2R)
+
+So a pair that is idle from a credit of 0 reaches ``2R`` at its second sweep and
+stays there. The sweep's schedule, grants, the floor at -32768, the urgency
+classes, the register map (``ID`` included) and the timing at the pins are those
+of the base revision. The largest reservation, 4095, gives a cap of 8190, so the
+sum never reaches +32767, and no credit in this revision is ever above 8190.
+
+.. list-table::
+   :header-rows: 1
+
+   * - credit ``C`` read by the sweep
+     - written back
+     - example with ``R = 20``
+   * - ``C <= R``, negative credit included
+     - ``C + R``
+     - -25 becomes -5, then 15, then 35
+   * - ``C > R``
+     - ``2R``
+     - 35 becomes 40, and 40 stays 40
+
+A credit above ``2R`` when the sweep comes, as after software has lowered the
+reservation, is lowered to ``2R`` by that sweep. We chose to clamp it because
+the cap is there to bound the burst that a pair can take ahead of its rate, and
+a credit banked under the old reservation would otherwise keep that burst for as
+long as the pair stays idle. For example, a pair that banked 2000 under a
+reservation of 1000 and is then given 300 holds 600 after the next sweep.
+
+A reservation of 0 gives a cap of 0. The next sweep clears a positive credit and
+leaves a credit of 0 or below as it is, so writing 0 takes back whatever the pair
+has banked.
+
+A grant and the sweep on one pair in one slot both take effect in phase order, as
+in the base revision, and the cap applies to the credit that the sweep reads.
+The result then depends on the order. A pair at its cap of 200 (``R = 100``)
+that is granted once in the slot of its sweep ends at 199 when the sweep holds
+phases 0 and 1, and at 200 when the grant does. The slot in which the sweep
+visits a pair is left free within its 400 slots, so both outcomes are allowed.
+
+A pair access still has priority over the sweep in its phase pair. The sweep
+reads the reservation from the same word as the credit, so it adds and caps with
+the same reservation, the old one or the new one. For example, with a credit of
+100 and the reservation lowered from 100 to 30 while the sweep runs, the pair
+holds 200 or 60 afterwards and never 130. A ``CREDIT`` read returns the credit
+from before or after the sweep.

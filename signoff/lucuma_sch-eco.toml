@@ -1,0 +1,109 @@
+# Sign-off configuration of the top level, credit-cap revision (RTL from make eco-rtl)
+include = "signoff/lucuma_sch-eco.limits.toml"
+design = "eco/lucuma_sch.json"
+patience = 4
+
+# The top's own logic is the same in both revisions, so its synthesized netlist is shared.
+[files]
+synth = "build/lucuma_sch/results/asap7/lucuma_sch/base/1_2_yosys.v"
+odb = "build/lucuma_sch/results/asap7/lucuma_sch/ecorev/6_final.odb"
+gds = "build/lucuma_sch/results/asap7/lucuma_sch/ecorev/6_final.gds"
+
+# only the slice views change; the top keeps its cells, clock tree, pins and outline
+[frozen]
+start = "build/lucuma_sch/results/asap7/lucuma_sch/eco/6_final.odb"
+keep = ["ports", "netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["tb/models/fakeram7_64x28.v"]
+
+[[macro]]
+name = "fakeram7_64x21"
+model = ["tb/models/fakeram7_64x21.v"]
+
+[[macro]]
+name = "sch_slice"
+lef = "build/sch_slice/views/eco/sch_slice.lef"
+gds = "build/sch_slice/results/asap7/sch_slice/eco/6_final.gds"
+lib = { slow = "build/sch_slice/views/eco/sch_slice_slow.lib", fast = "build/sch_slice/views/eco/sch_slice_fast.lib", typical = "build/sch_slice/views/eco/sch_slice_typical.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lucuma_sch.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lucuma_sch.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the flow after synthesis"
+
+# the specification calls both ring pins and resets asynchronous to clk
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "outside reset pins, each through its own reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_bridge.ack_toggle", "u_ring_bridge.request_toggle"]
+reason = "request and acknowledge toggles of the ring bridge, each through a two-flop sch_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.stage[1]", "u_ring_reset.stage[1]"]
+reason = "each domain's synchronized reset is brought to the other domain through sch_sync, so that both see a power-up"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_bridge.held_write", "u_ring_bridge.held_address", "u_ring_bridge.held_wdata"]
+to = ["u_ring_bridge.access_write", "u_ring_bridge.access_address", "u_ring_bridge.access_wdata"]
+reason = "request fields held stable by the ring side from the request toggle's flip until the acknowledge returns; the clk side loads them on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_bridge.answer_error", "u_ring_bridge.answer_rdata"]
+to = ["u_ring_bridge.reply_error", "u_ring_bridge.reply_rdata"]
+reason = "reply fields held stable by the clk side from the acknowledge toggle's flip until the next request; the ring side loads them on the synchronized toggle"
+
+# Budgets in shift mode repeat the functional ones, since the pins keep their neighbours.
+[[timing.port]]
+name = "occ_*"
+modes = ["shift"]
+input_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "egr_*"
+modes = ["shift"]
+input_ns = [0.0, 0.560]
+
+[[timing.port]]
+name = "xbar_*"
+modes = ["shift"]
+output_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = "ring_in*"
+modes = ["shift"]
+input_pct = [0, 40]
+
+[[timing.port]]
+name = "ring_out*"
+modes = ["shift"]
+output_pct = [0, 40]
+
+# scan chains, 40 % of the clk period each way in both modes
+[[timing.port]]
+name = "scan_in*"
+input_pct = [0, 40]
+
+[[timing.port]]
+name = "scan_out*"
+output_pct = [0, 40]
