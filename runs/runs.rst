@@ -273,3 +273,25 @@ violation count. A dash means the stage did not produce the figure.
      - -
      - -
      - ``closure_pass.rst``
+   * - top clock tree by region, trial of the tree stage and global route on the closure pass placement
+     - d27719f
+     - top
+     - global route
+     - +150.9 (tree)
+     - 0
+     - +15.0
+     - 0
+     - -
+     - -
+     - ``top_clock_tree.rst``
+   * - slice rebuilt: whole SRAM supplies, scaled wire estimates, fin_out hold budget; SIGNOFF PASS
+     - 4fb1b0b
+     - slice
+     - sign-off
+     - +10.5
+     - 0
+     - +13.3
+     - 0
+     - 0
+     - 57.0 %
+     - ``slice_rebuild.rst``

@@ -147,26 +147,29 @@ $(TOP_FINAL_STAMP): | $(TOP_ROUTE_STAMP)
 	$(MAKE) --no-print-directory top-clocks TOP_CLOCK_STAGE=6_final
 	mkdir -p $(TOP_STAMPS) && touch $@
 
-# hold ECO on the routed top, against the routed slice's views, then the final report and GDS
+# Post-route ECO on the routed top, against the routed slice's views: slew and load repair, then
+# hold buffers, placed among locked cells and routed incrementally, then the final report and
+# GDS of the eco variant
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/lucuma_sch/eco
 ECO_HOLD_MARGIN = 10
-TOP_ECO_HASH := $(call content_hash,$(TOP_COMMON) $(TOP_FLOW)/eco_hold.tcl $(TOP_FLOW)/final_report.tcl \
-  $(TOP_FLOW)/final_timing.tcl $(SLICE_VIEW_FILES) $(wildcard $(SLICE_RESULTS)/6_final.gds) \
+TOP_ECO_HASH := $(call content_hash,$(TOP_COMMON) $(CURDIR)/flow/common/eco_route.tcl $(CURDIR)/flow/common/slack.tcl \
+  $(TOP_FLOW)/final_report.tcl $(TOP_FLOW)/final_timing.tcl $(SLICE_VIEW_FILES) $(wildcard $(SLICE_RESULTS)/6_final.gds) \
   $(wildcard $(TOP_STAMPS)/final-*),$(ECO_HOLD_MARGIN))
 TOP_ECO_STAMP = $(TOP_STAMPS)/eco-$(TOP_ECO_HASH)
 .PHONY: top-eco top-stamp-eco
 
 top-eco: top-final
-	$(MAKE) --no-print-directory slice-views SLICE_VIEW_SOURCE=6_final
 	$(MAKE) --no-print-directory top-stamp-eco
 
 top-stamp-eco: $(TOP_ECO_STAMP)
 
 $(TOP_ECO_STAMP):
 	rm -f $(TOP_STAMPS)/eco-*
-	$(ORFS_TOP) run RUN_SCRIPT=$(TOP_FLOW)/eco_hold.tcl RUN_LOG_NAME_STEM=7_1_eco_hold FLOW_VARIANT=eco \
-	  ECO_INPUT=$(TOP_RESULTS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) PROJECT_FLOW=$(CURDIR)/flow
-	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/
+	mkdir -p $(TOP_ECO_RESULTS)
+	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=7_1_eco_route FLOW_VARIANT=eco \
+	  ECO_INPUT=$(TOP_RESULTS)/6_final.odb ECO_SPEF=$(TOP_RESULTS)/6_final.spef ECO_SDC=$(TOP_SDC) \
+	  ECO_OUTPUT=$(TOP_ECO_RESULTS)/6_1_fill.odb ECO_REPAIR="design hold" ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/scan_chains.txt $(TOP_ECO_RESULTS)/
 	$(ORFS_TOP) FLOW_VARIANT=eco do-6_report
 	$(ORFS_TOP) FLOW_VARIANT=eco do-gds
 	$(ORFS_TOP) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/cell_report.tcl \

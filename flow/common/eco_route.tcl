@@ -1,0 +1,259 @@
+# Timing ECO on a routed database: repair, legalize, reroute the nets that changed, refill
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(PLATFORM_TCL)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join [file dirname [info script]] slack.tcl]
+read_db $::env(ECO_INPUT)
+set block [ord::get_db_block]
+
+# Fill comes out ahead of the parasitic estimates. Removed after them, it leaves the estimator
+# with invalid nets, and the first repair stops with EST-0104.
+remove_fillers
+
+# constraints
+# The port budgets count from the mean clock arrival at the registers once the tree is built.
+set ::clock_tree_built 1
+read_sdc [expr {[info exists ::env(ECO_SDC)] ? $::env(ECO_SDC) : $::env(SDC_FILE)}]
+set_propagated_clock [all_clocks]
+
+# Scan enable is left free, so that the shift paths get their hold repair with the functional
+# ones. Its own paths are untimed, because each mode holds it constant.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+
+# parasitics
+if {[info exists ::env(LAYER_PARASITICS_FILE)]} {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+# A database read afresh has no global routes in memory, only the guides that it stores. The
+# resizer builds its buffer trees from those routes (RSZ-0074 on empty ones) and estimates every
+# net that it changes from them, so the routes are loaded from the guides here, before the
+# extracted parasitics replace the estimates of the unchanged nets.
+estimate_parasitics -global_routing
+set spef [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "[file rootname $::env(ECO_INPUT)].spef"}]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+
+# The fanout count is left out: sta::max_fanout_violation_count crashes this OpenROAD.
+proc report_drv {label} {
+  utl::report [format "%s: %d slew and %d capacitance violations" $label \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+report_corner_slack "Before the ECO"
+report_drv "Before the ECO"
+
+# Placement and connectivity, to find what the repairs change
+proc placement_state {block} {
+  set state {}
+  foreach inst [$block getInsts] {
+    dict set state [$inst getName] [list [$inst getMaster] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $state
+}
+
+proc net_pins {block} {
+  set pins {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend names [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+# Threshold-voltage twins share the footprint and the pin shapes, so a swap between them
+# leaves the wires as they are.
+proc same_footprint {master_a master_b} {
+  if {$master_a eq $master_b} {
+    return 1
+  }
+  if {[$master_a getWidth] != [$master_b getWidth] || [$master_a getHeight] != [$master_b getHeight]} {
+    return 0
+  }
+  foreach mterm [$master_a getMTerms] {
+    set twin [$master_b findMTerm [$mterm getName]]
+    if {$twin eq "NULL"} {
+      return 0
+    }
+    foreach pin [list $mterm $twin] {
+      set shapes($pin) {}
+      foreach mpin [$pin getMPins] {
+        foreach box [$mpin getGeometry] {
+          lappend shapes($pin) [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    if {[lsort $shapes($mterm)] ne [lsort $shapes($twin)]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set before [placement_state $block]
+set pins_before [net_pins $block]
+
+# repairs
+# The router keeps its routes up to date as the resizer edits the netlist.
+global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+set repairs $::env(ECO_REPAIR)
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]
+
+# Slew and load come first, then setup, then hold, whatever the order in ECO_REPAIR.
+if {"design" in $repairs} {
+  repair_design_helper
+}
+if {"setup" in $repairs} {
+  repair_timing -setup -setup_margin $setup_margin -verbose
+}
+if {"hold" in $repairs} {
+  # ECO_MAX_BUFFERS goes to the resizer as a share of the instances. This OpenROAD counts it
+  # afresh in each of its passes, so a round can place more: the count of cells added below
+  # is the one to read. A pass that reaches the cap stops with RSZ-0060 and keeps its buffers.
+  set hold_limit {}
+  if {[info exists ::env(ECO_MAX_BUFFERS)]} {
+    set share [expr {100.0 * ($::env(ECO_MAX_BUFFERS) + 0.5) / [llength [$block getInsts]]}]
+    set hold_limit [list -max_buffer_percent [expr {min($share, 100.0)}]]
+  }
+  if {[catch {repair_timing -hold -hold_margin $hold_margin {*}$hold_limit -verbose} message]
+      && $message ne "RSZ-0060"} {
+    error $message
+  }
+}
+
+# legalization
+# Every cell that kept its place and footprint is locked, so that only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  lassign [dict get $before $name] master x y orient
+  if {[same_footprint $master [$inst getMaster]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# changes
+set added 0
+set moved 0
+set resized 0
+set swapped 0
+set changed_insts {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    incr added
+    lappend changed_insts $inst
+    continue
+  }
+  lassign [dict get $before $name] master x y orient
+  set place_changed [expr {[list $x $y $orient] ne [list {*}[$inst getLocation] [$inst getOrient]]}]
+  set footprint_changed [expr {![same_footprint $master [$inst getMaster]]}]
+  incr moved $place_changed
+  incr resized $footprint_changed
+  if {$place_changed || $footprint_changed} {
+    lappend changed_insts $inst
+  } elseif {$master ne [$inst getMaster]} {
+    incr swapped
+  }
+}
+set removed [expr {[dict size $before] + $added - [llength [$block getInsts]]}]
+utl::report "ECO: $added cells added, $removed removed, $resized resized, $swapped swapped in place, $moved moved"
+
+# The wires of every net whose pins changed or moved are taken out, and the router puts in
+# new ones from the updated guides.
+set dirty {}
+set pins_after [net_pins $block]
+dict for {name pins} $pins_after {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    dict set dirty $name 1
+  }
+}
+foreach inst $changed_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set dirty [$net getName] 1
+    }
+  }
+}
+proc destroy_wire {net} {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+foreach name [dict keys $dirty] {
+  destroy_wire [$block findNet $name]
+}
+utl::report "ECO: wires of [dict size $dirty] nets taken out"
+
+# routing
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args OR_SEED -or_seed 1
+
+if {[dict size $dirty] == 0} {
+  utl::report "ECO: no wires changed, detailed routing skipped"
+} else {
+  # The router can stop well into its iterations on a pin without an access point (DRT-1231).
+  # The pin's net loses its wires too, and the route is run again.
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {tee -variable route_log [list detailed_route {*}$route_args]} message]} {
+      break
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+    if {$message ne "DRT-1231" || $pins eq "" || $attempt == 3} {
+      error $message
+    }
+    foreach {match pin} $pins {
+      set split [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+      set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+      utl::report "ECO: [[$iterm getNet] getName] rerouted for pin $pin"
+      destroy_wire [$iterm getNet]
+    }
+  }
+  unset route_log
+  utl::report "ECO: [drt::detailed_route_num_drvs] routing violations"
+}
+
+# fill and supplies
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+# The changed nets are timed on their global routes until the next extraction.
+report_corner_slack "After the ECO"
+report_drv "After the ECO"
+report_checks -path_delay min -group_path_count 3 -format end
+report_checks -path_delay max -group_path_count 3 -format end
+
+write_db $::env(ECO_OUTPUT)

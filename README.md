@@ -114,11 +114,14 @@ layout runs kept the machine's load at 12 to 16 on its 15 cores.
 | target | result |
 |---|---|
 | `make slice-synth`, `slice-floorplan`, `slice-place`, `slice-cts`, `slice-grt`, `slice-route`, `slice-final` | slice databases, netlist, SPEF and GDS in `build/sch_slice/`; the final stage links stacked SRAMs' straps, fills the spare-cell reserve and ends with a setup ECO |
-| `make slice-views` | slice LEF and Liberty per corner from its furthest stage, in `build/sch_slice/views/` |
-| `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | top databases, netlist, SPEF and GDS with the slices merged, in `build/lucuma_sch/`, built against the clocked slice's views |
-| `make top-eco` | the top's hold ECO against the routed slice's views, with its final report and GDS in `build/lucuma_sch/results/asap7/lucuma_sch/eco/`, which sign-off reads |
+| `make slice-views` | slice LEF and Liberty per corner, one session a corner, from its furthest stage, in `build/sch_slice/views/` |
+| `make slice-rc-correlation` | placement wire estimates against extraction on the routed slice, signal and clock nets |
+| `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | top databases, netlist, SPEF and GDS with the slices merged, in `build/lucuma_sch/`; each first brings the slice up to date and reads the routed slice's views |
+| `make top-eco` | the top's post-route ECO (slew and load repair, hold buffers placed among locked cells and routed incrementally), with its final report and GDS in `build/lucuma_sch/results/asap7/lucuma_sch/eco/`, which sign-off reads |
 | `make slice-clocks-final`, `top-clocks` | clock insertion delay and skew at SS and FF |
 | `make scan-flush`, `reset-x`, `flat-timing`, `ir-drop`, `check-final` (`LEVEL=sch_slice` or `lucuma_sch`) | the project's own checks; each has a `-broken` twin that must fail |
+| `make signoff` | both levels to GDS, `signoff run --record` on each configuration and every own check, with a table of verdicts (hours; outside CI) |
+| `make eco-rtl`, `eco-gates` | the credit-cap revision's RTL (the frozen RTL with `eco/sch_sweep.patch`) in `build/eco/rtl`, and its added cells against the limit of 100 |
 | `make unit-bench` | the ring bridge's unit bench |
 
 Each stage is redone when the content of its inputs changes. `build/` is a
