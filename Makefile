@@ -280,3 +280,4 @@ ci-early: ci-top-synth
 
 -include scripts/signoff.mk
 -include eco/eco.mk
+-include flow/sch_slice/eco.mk

@@ -85,3 +85,26 @@ wires):
 
 The same trial's global route had no overflow and ended with hold at +15.0 ps
 after 476 hold buffers.
+
+The top's own run (``make top-final`` at commit d27719f's clock scripts, against
+the views of the routed slice of 4fb1b0b) built 15 gate copies and 53 region
+buffers. Its clock report after the tree (``make top-clocks``, placement
+estimates, one corner a session):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - top registers (min, mean, max)
+     - slices' registers against the top's mean
+   * - SS
+     - 615.4, 629.1, 665.1 ps (49.7 ps apart)
+     - +4.6 to +27.9 ps
+   * - FF
+     - 368.7, 386.9, 416.9 ps (48.2 ps apart)
+     - -1.3 to +30.5 ps
+
+The stage's own balance put the port registers within -13.8 and +12.6 ps of the
+mean at SS, and ended with hold at +14.7 ps and setup at +127.5 ps. Global route
+had no overflow and ended with hold at +15.0 ps after 499 hold buffers.
+
