@@ -7,6 +7,19 @@ source [file join [file dirname [info script]] slack.tcl]
 read_db $::env(ECO_INPUT)
 set block [ord::get_db_block]
 
+# An instance named like a net makes the SPEF ambiguous: the net's nodes (NAME:3) read as pins
+# of the instance (STA-1652), and the net loses part of its parasitics. The top's region clock
+# buffers are named like their nets, so such instances take a suffix here.
+set renamed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$block findNet $name] ne "NULL"} {
+    $inst rename "${name}_cell"
+    incr renamed
+  }
+}
+utl::report "ECO: $renamed instances named like a net renamed"
+
 # Fill comes out ahead of the parasitic estimates. Removed after them, it leaves the estimator
 # with invalid nets, and the first repair stops with EST-0104.
 remove_fillers
@@ -198,6 +211,14 @@ foreach inst $changed_insts {
     if {$net ne "NULL" && ![$net isSpecial]} {
       dict set dirty [$net getName] 1
     }
+  }
+}
+
+# Nets that came in without wires, such as those of a patch applied ahead of this step, are
+# routed too.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+    dict set dirty [$net getName] 1
   }
 }
 proc destroy_wire {net} {
