@@ -300,27 +300,38 @@ clocked well ahead of the registers. Their clock pins are therefore taken off
 before the tree is built and hung on the register tree afterwards, each SRAM on
 a leaf buffer of its own.
 
-The top's tree has to meet three kinds of sink: its own registers, the seven
-copies of the output clock gate, and the six slices, whose views carry an early
-and a late insertion delay (205 and 259 ps at SS for the clocked slice). The
-output registers (``xbar_cfg``, 336 flops) share one clock gate in the RTL but
-are spread over the die's margins. A single gated branch came out 135 ps late,
-so the flow clones that gate into seven copies of at most 48 sinks, taken in
-order along one axis, each placed at the centre of its group. A group that spans
-both margins puts its copy in the band, far from its flops; grouping in both
-directions is the next step. The tree builder balances each slice's pin to the late
-insertion delay, which leaves the slice's earliest registers ahead of the top's
-and costs every slice-to-top path its hold margin. After the tree each slice's
-pin is delayed with buffers until its arrival plus the early insertion meets the
-mean arrival at the top's registers. Registers on port paths must stay within
-62.5 ps of that mean. Early leaf groups among them get a buffer of their own
-until they are within 30 ps.
+The top's registers stand in five places apart: the spine band, the north and
+south margins and the two edge strips, with the slices between them. Left to
+itself, the tree builder drove a margin from a buffer in the band over a slice,
+and balanced the slices' pins, whose views carry an early and a late insertion
+delay (190 and 253 ps at SS for the routed slice), with delay buffers at the
+root of the register tree. So the first level of the top's clock is placed by
+region before the tree is built:
 
-The top is built against the clocked slice's views, so that it can start while
-the slice routes. Routing changes the slice's insertion delay and its outputs'
-clock-to-output times, so a hold ECO on the routed top (``make top-eco``) repairs
-hold against the routed slice's views, routes the change and writes the final
-report and GDS. The slice's own flow ends with a setup ECO of the same kind.
+- The sinks are halved at the widest gap near their median, across the longer
+  side of each group's box, until every group holds at most 48 sinks (copies of
+  the output clock gate, whose 336 ``xbar_cfg`` flops are spread over the
+  margins) or 96 (plain registers) within 40 or 60 um. A group thus never spans
+  a slice.
+- Each group gets a copy of its clock gate or a BUFx12 at its centre, and the
+  tree builder builds a subtree under each.
+- The slices' clock pins leave the net, and join the built tree afterwards.
+
+After the tree, each slice's pin is driven by a BUFx8 beside it from the tree
+net that leaves the least delay to make up, so that the slice's registers, at
+the midpoint of the view's two insertion delays, meet the mean of the top's
+registers. Early groups then get BUFx4 stages at their heads until their
+registers are within half a stage of the latest groups, and each slice's pin
+gets BUFx4 stages for what is left. The delays are tree cells on both sides of
+the boundary, so that they scale with the corner as the tree does. Registers on
+port paths must stay within 62.5 ps of the mean.
+
+The top is built against the routed slice's views from its first stage, and
+every top stage first brings the slice up to date. The clock tree and global
+route stages repair hold with a margin of 15 ps, and a post-route ECO
+(``make top-eco``) repairs slew, load and what hold is left with buffers among
+locked cells, routes the change incrementally and writes the final report and
+GDS. The slice's own flow ends with a setup ECO that swaps threshold voltage.
 
 Power
 -----
