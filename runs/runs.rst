@@ -295,3 +295,25 @@ violation count. A dash means the stage did not produce the figure.
      - 0
      - 57.0 %
      - ``slice_rebuild.rst``
+   * - top rebuilt against the routed slice's views, clock tree by region: final report before the ECO
+     - b82ce33
+     - top
+     - final
+     - +142.3
+     - 0
+     - -28.5
+     - 0
+     - 0
+     - 19,455 cells
+     - ``top_clock_tree.rst``
+   * - post-route ECO step, trial on the routed slice of 69475e4 with 701 hold buffers; stopped on DRT-1231
+     - b82ce33
+     - slice
+     - ECO route
+     - +26.3 (before)
+     - 0
+     - +22.7 (resizer)
+     - -
+     - 858
+     - -
+     - ``post_route_eco.rst``

@@ -20,72 +20,77 @@ resets), the implementation plan with its floorplan, budgets and clocking in
 RTL freeze: commit 89324d3. Later RTL changes need a reason from a report, a
 review or a failing test.
 
-Both levels were rebuilt from the freeze in a closure pass
-(`runs/closure_pass.rst`) and judged by a whole `signoff run` each, in modes
-`func` and `shift`. The slice is the one that the flow of commit 69475e4 builds
-(its final stage ends with the supply links, the fill of the spare-cell reserve
-and a setup ECO). The top was built by the flow of commit 339bec2 against the
-clocked slice's views and closed by the hold ECO of commit e8f4097 against the
-routed slice of e8f4097; the slice's last fix (69475e4) came after, so the top
-must be finished again with it. Each figure below names the run and the commit
-of the files that ran it, and `runs/runs.rst` lists every run.
+The slice was rebuilt from synthesis by the flow of commit 4fb1b0b, with whole
+SRAM supplies from the floorplan on, wire estimates scaled to extraction and a
+40 ps hold budget on `fin_out` (`runs/slice_rebuild.rst`), and its whole
+`signoff run --record` gave SIGNOFF PASS. The top was rebuilt from synthesis
+by the flow of commit b82ce33 against that routed slice's views, with the clock
+tree by region (`runs/top_clock_tree.rst`), and its post-route ECO of commit
+1b2c0e2 (`runs/post_route_eco.rst`) was started on it. The top's ECO was still routing when this commit landed, so no sign-off run has judged the rebuilt top yet, and its rows below name the closure pass's top (e8f4097) where no newer run gave a figure. Each figure below
+names the run and the commit of the files that ran it, and `runs/runs.rst` lists
+every run.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| grants per port per slot (workload) | >= 1.0 | 1.0 | whole `signoff run --record` of the slice, `+test=workload` | 69475e4 |
-| update to crossbar, idle (cycles) | <= 20 | 16 | same run, `+test=latency` | 69475e4 |
-| slice cells (synthesis) | 26,500 planned, 53,000 limit | 46,648 | `make slice-final` | 69475e4 |
-| top cells (synthesis) | 12,000 planned, 24,000 limit | 11,955 | `make top-route` | 339bec2 |
-| slice utilization at first placement | 52 % | 52.2 % | `make check-final LEVEL=sch_slice` | 69475e4 |
-| die aspect | 2:1 | 475.20 x 237.60 um | `make check-final LEVEL=lucuma_sch` on the top after its ECO | e8f4097 |
-| channels between slices | <= 12 um | 6.10 um | same run | e8f4097 |
-| slice setup and hold, routed | >= 0 at SS and FF | +18.0 ps, +12.8 ps | whole `signoff run --record` of the slice, slack | 69475e4 |
-| top setup and hold, routed | >= 0 at SS and FF | +143.4 ps, -40.8 ps at FF (open) | whole `signoff run --record` of the top, slack | e8f4097 |
-| flat timing across both levels | >= 0 | setup +48.7 ps, hold -44.5 ps at FF (open) | `make flat-timing` on both final levels | e8f4097 |
-| SLVT share of cells | <= 35 % | 13.9 % slice, 4.0 % top | `make check-final` on both final levels | 69475e4, e8f4097 |
-| scan chain length | <= 300 flops | 207 to 208 (slice), 187 to 212 (top), 132 chains | `make scan-flush` on both final netlists | e8f4097 |
-| static IR drop, slice | 1.5 % | 1.44 % (VSS), 1.18 % (VDD) | whole `signoff run --record` of the slice, ir | 69475e4 |
+| grants per port per slot (workload) | >= 1.0 | 1.0 | whole `signoff run --record` of the slice, `+test=workload` | 4fb1b0b |
+| update to crossbar, idle (cycles) | <= 20 | 16 | same run, `+test=latency` | 4fb1b0b |
+| slice cells (synthesis) | 26,500 planned, 53,000 limit | 46,648 | `make slice-final` | 4fb1b0b |
+| top cells (synthesis) | 12,000 planned, 24,000 limit | 11,955 | `make top-final` | b82ce33 |
+| slice utilization at first placement | 52 % | 52.2 % | `make check-final LEVEL=sch_slice` | 4fb1b0b |
+| die outline | slice 13,152 um2, top 112,908 um2, top 2:1 | 149.42 x 88.02 um (13,151.8 um2), 475.20 x 237.60 um | whole `signoff run` of the slice, goals; `make check-final` of the top | 4fb1b0b; e8f4097 |
+| channels between slices | <= 12 um | 6.10 um | `make check-final LEVEL=lucuma_sch` | e8f4097 |
+| slice setup and hold, routed | >= 0 at SS and FF | +10.5 ps, +13.3 ps | whole `signoff run --record` of the slice, slack | 4fb1b0b |
+| top setup and hold, routed | >= 0 at SS and FF | +142.3 ps, -28.5 ps at FF before the ECO (open) | the flow's final report of the rebuilt top, scan enable free | b82ce33 |
+| top register skew after the tree | port registers within 62.5 ps of the mean | all registers 49.7 ps apart at SS and 48.2 ps at FF, port registers -13.8 to +12.6 ps | `make top-clocks` after the tree, and the tree stage's own balance | b82ce33 |
+| flat timing across both levels | >= 0 | setup +48.7 ps, hold -44.5 ps at FF (open; not run on the rebuilt levels) | `make flat-timing` on both final levels | e8f4097 |
+| SLVT share of cells | <= 35 % | 13.8 % slice, 4.6 % top before its ECO | `make check-final LEVEL=sch_slice`, the top's final cell report | 4fb1b0b, b82ce33 |
+| scan chain length | <= 300 flops | 207 to 208 (slice, 20 chains); 187 to 212 (top, 132 chains in all) | `make scan-flush` on the final netlists | 4fb1b0b; e8f4097 |
+| static IR drop, slice | 1.5 % | 0.72 % | whole `signoff run --record` of the slice, ir | 4fb1b0b |
 | static IR drop, top | 1.5 % | 0.58 % (VDD), 0.34 % (VSS) | whole `signoff run --record` of the top, ir | e8f4097 |
-| coverage, slice | 90 % of lines and branches | 100 %, 100 % | whole `signoff run --record` of the slice, coverage | 69475e4 |
+| static IR drop, own check | 1.5 % a level, 3 % both | slice 0.24 % and 0.29 %; top 1.74 % and 1.76 % (open), both levels 2.20 % and 2.33 % on the closure pass databases | `make ir-drop` at both levels | 4fb1b0b slice; ae4a8fd on the closure pass top |
+| coverage, slice | 90 % of lines and branches | 100 %, 100 % | whole `signoff run --record` of the slice, coverage | 4fb1b0b |
 | coverage, top | 90 % of lines and branches | 99.4 %, 99.3 % | whole `signoff run --record` of the top, coverage | e8f4097 |
-| mutants, slice | 26 of 30 and 14 of 20 | 28 and 17 | whole `signoff run --record` of the slice, mutants | 69475e4 |
-| mutants, top | 26 of 30 and 14 of 20 | 29 and 17 | whole `signoff run --record` of the top, mutants | e8f4097 |
-| signoff, slice | SIGNOFF PASS | SIGNOFF PASS, 27 passed | `signoff run --record` (`runs/signoff.csv`) | 69475e4 |
-| signoff, top | SIGNOFF PASS | FAIL, 24 passed; lvs, clocks, electrical and levels failed, slack open | `signoff run --record` (`runs/signoff.csv`) | e8f4097 |
+| mutants, slice | 26 of 30 and 14 of 20 | 28 and 17 | whole `signoff run --record` of the slice, mutants | 4fb1b0b |
+| mutants, top | 26 of 30 and 14 of 20 | 29 and 17 | CI on a clean clone, `signoff run --only ...,mutants` | c05c09f |
+| signoff, slice | SIGNOFF PASS | SIGNOFF PASS, 28 passed | `signoff run --record` (`runs/signoff.csv`) | 4fb1b0b |
+| signoff, top | SIGNOFF PASS | not yet run on the rebuilt top; the closure pass's top gave FAIL, 24 passed | `signoff run --record` (`runs/signoff.csv`) | e8f4097 |
 
 Closed: the specification (with the five cases of the second plan review,
-DR-11 to DR-15), the model, the RTL of both levels, the testbench (eleven runs)
-and a unit bench of the ring bridge, constraints for modes `func` and `shift`,
-the flow of both levels to GDS with scan stitching, clock trees and ECO stages,
-and the project's own checks: scan flush through all 132 chains, a four-state
-reset simulation of both final netlists, the floorplan, Vt and scan targets and
-the slice's IR drop. The slice is signed off: its whole run at commit 69475e4 gave SIGNOFF PASS.
-After that run the SRAM grid's halo in y was cut to 0.1 um, under half the stack
-gap, so that the supplies are whole from the floorplan on and CI's placement gate
-passes. A slice built from that commit on is a new layout that no sign-off run
-has judged yet; the signed-off one is the slice of 69475e4.
+DR-11 to DR-15) and the credit-cap revision's rules, the model with both
+revisions, the RTL of both levels, the testbench (eleven runs, twelve on the
+credit-cap revision) and a unit bench of the ring bridge, constraints for modes
+`func` and `shift`, the flow of both levels to GDS with scan stitching, clock
+trees and ECO stages, CI with mutants at both levels (20 minutes on a clean
+clone), `make signoff`, and the project's own checks. The slice is signed off:
+its whole run at commit 4fb1b0b gave SIGNOFF PASS, and its own checks pass
+there (scan flush through 20 chains, four-state reset, floorplan, Vt and scan
+targets, IR drop 0.24 % and 0.29 %). The credit-cap revision's RTL passes its
+bench (the `credit_cap-eco` run fails on the base RTL, as it must), with 100 %
+coverage and 28 and 17 of the mutants; its patch on the routed slice passed
+equivalence and the frozen check before routing (`make slice-eco`).
 
-Open, each in `signoff/pending`: at the top the hold misses from the slices'
-`fin_out` into `u_xbar_out.final_grant` (-40.8 ps at FF, 161 endpoints), which
-need delay buffers that the threshold-voltage ECO cannot give; port register
-skew (138 ps against 62.5 ps, `final_grant` late) and clock slew (527 ps
-against 60 ps) at `xbar_cfg` flops whose leaf buffer stands 95 um away, because
-the clock gate's copies group their sinks along one axis only; slew and capacitance misses after routing; and two items that follow from
-the order of the last runs: the top merged the slice's GDS from before its last
-fix, so lvs finds the slice's old n-well islands (42, seven in each slice) and
-levels finds a slice GDS that no slice run judged. `make top-eco` rebuilds the
-top with the signed-off slice (from its clock tree stage, whose script has
-changed since). Flat timing shows the same hold misses (-44.5 ps at FF). The
-project's own IR check of the top reads 5.99 % at the slices' centres, where it
-draws each slice's current at one node, against sign-off's 0.58 %.
+Open, each in `signoff/pending`: the rebuilt top has not yet been judged by a
+sign-off run. Before its ECO the flow's final report read hold -28.5 ps at FF
+on scan-in paths of the occupancy port registers and the ECO step counted 61
+slew and 7 capacitance misses; the ECO added 284 cells and resized 107, and its
+incremental route had 4,246 violations after its first pass when this
+commit landed. The top's own IR check reads 1.74 % and 1.76 % against its 1.5 %
+share with bumps of 16 um every 50 um (2.20 % and 2.33 % with the slice's,
+within the 3 % budget). Flat timing and the top's own checks were not run on the
+rebuilt levels. The credit-cap revision has no routed database yet, so neither
+of its sign-off configurations has run.
 
 Some mutants survive that the pins do not show: at the top the node's busy
 window, the register block's busy flag after a refused access and one saturated
 reload (the bridge's serving flag is caught by the unit bench); in the slice
 the pair-access accept while a write is in progress, the unreachable underflow
 flag, the sweep's active flag at the fixed reset phase and the arbiter's
-iteration-1 hold. Figures on SRAM paths and power rest on the SRAMs'
-typical-only views and are estimates.
+iteration-1 hold. A second draw of mutants on the credit-cap revision (seed 2)
+scored 26 of 30, at the bar, with survivors in the ingress class updates. The
+top's region clock buffers share their nets' names, which made the top's SPEF
+ambiguous (STA-1652); the ECO step renames them, and the clock scripts should
+name them apart at the next rebuild. Figures on SRAM paths and power rest on
+the SRAMs' typical-only views and are estimates.
 
 ## Tools
 
