@@ -73,11 +73,52 @@ with nothing to change goes through the whole step in 3.5 minutes and skips the
 router. The hold buffer cap (``ECO_MAX_BUFFERS``) does not hold: the resizer
 counts its cap afresh in each pass, and a cap of 300 gave 701 buffers.
 
+The top's ECO
+-------------
+
+``make top-eco`` (commit 1b2c0e2, 10 threads) ran the step on the routed top of
+b82ce33 against the routed slice's views, with slew, load and hold repair at a
+hold margin of 10 ps. It renamed the 53 region clock buffers that shared their
+nets' names (the base's SPEF had lost part of those nets, STA-1652).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - before (the step's reading: SPEF, scan enable free)
+     - setup +64.4 ps at SS, hold -32.7 ps at SS and -34.9 ps at FF; 61 slew and 7 capacitance misses
+   * - slew and load repair
+     - 67 buffers on 168 nets, 107 cells resized
+   * - hold repair
+     - 142 hold buffers, 155 endpoints; the resizer's hold +10.1 ps
+   * - changes
+     - 284 cells added, 107 resized, 20 moved; wires of 768 nets taken out
+   * - detailed route
+     - 4,246, 527, 485, 16, 0 violations over five passes, 55 minutes
+   * - after, new nets on global routes
+     - hold +10.2 ps at SS and +10.1 ps at FF; 1 slew and 7 capacitance misses left
+   * - after, extracted (the eco variant's final report)
+     - setup +81.7 ps at SS; hold -5.97 ps at SS on one endpoint (``u_xbar_out.xbar_cfg[76]`` scan-in), +1.28 ps at FF
+
+The whole step took 64 minutes; the route's first pass alone took as long as a
+whole route's first pass, because the router walks the whole die.
+
 What remains open
 -----------------
 
-The step is used by the top's ECO stage (``make top-eco``), where the flow's own
-repair at the clock tree and global route stages leaves only a few endpoints to
-mend. A large ECO on the slice has not yet routed clean; taking out the wires of
-every net on a cell beside a changed one before the first route, or a whole reroute
-from the guides, are the next things to try.
+The top's whole sign-off after the ECO left one hold endpoint at -6.0 ps at SS
+(the scan-in of ``u_xbar_out.xbar_cfg[76]``), seven capacitance misses on AND3x1
+gates that drive slice ``nom_in`` pins across the band (up to 50.7 fF against
+46.08 fF) and one slew miss (342 ps against 320 ps); the step's slew and load
+repair counted them and left them. The step reads changed nets on global-route
+estimates, and that path came out 16 ps worse once extracted, so a second round
+should keep a larger hold margin on scan paths or re-extract before it judges.
+
+A large ECO on the slice has not yet routed clean. The credit-cap patch's route
+stopped on DRT-1231 at an untouched scan-enable pin beside the patch, as the
+hold trial did at scan-in pins; the step then takes out the wires of the whole
+scan-enable net and starts the route again, which costs another 90 minutes.
+Padding the new cells away from their neighbours' pins, or taking out the wires
+of every net on a cell beside a changed one before the first route, are the next
+things to try.

@@ -317,3 +317,14 @@ violation count. A dash means the stage did not produce the figure.
      - 858
      - -
      - ``post_route_eco.rst``
+   * - top: post-route ECO (284 cells added, 107 resized) and whole sign-off: FAIL, 23 passed, open ir, slack, electrical
+     - 1b2c0e2
+     - top
+     - sign-off
+     - +81.7
+     - 0
+     - -6.0 (SS), +1.3 (FF)
+     - 0
+     - 0
+     - 19,739 cells
+     - ``post_route_eco.rst``

@@ -108,3 +108,10 @@ The stage's own balance put the port registers within -13.8 and +12.6 ps of the
 mean at SS, and ended with hold at +14.7 ps and setup at +127.5 ps. Global route
 had no overflow and ended with hold at +15.0 ps after 499 hold buffers.
 
+After routing and the post-route ECO (commit 1b2c0e2), the top's whole sign-off
+run read port register skew of 49.0 ps (limit 62.5 ps) and clock slew of 24.1 ps
+(limit 60 ps), and its clocks check passed. The extracted clock report put the
+registers 85.7 ps apart at SS (570.6 to 656.3 ps) and 71.7 ps at FF, and the
+slices' registers from -13.7 to +42.5 ps of the top's mean at SS and -4.0 to
++20.0 ps at FF; u_slice_5 is the late one at both corners.
+

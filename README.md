@@ -23,12 +23,13 @@ review or a failing test.
 The slice was rebuilt from synthesis by the flow of commit 4fb1b0b, with whole
 SRAM supplies from the floorplan on, wire estimates scaled to extraction and a
 40 ps hold budget on `fin_out` (`runs/slice_rebuild.rst`), and its whole
-`signoff run --record` gave SIGNOFF PASS. The top was rebuilt from synthesis
-by the flow of commit b82ce33 against that routed slice's views, with the clock
-tree by region (`runs/top_clock_tree.rst`), and its post-route ECO of commit
-1b2c0e2 (`runs/post_route_eco.rst`) was started on it. The top's ECO was still routing when this commit landed, so no sign-off run has judged the rebuilt top yet, and its rows below name the closure pass's top (e8f4097) where no newer run gave a figure. Each figure below
-names the run and the commit of the files that ran it, and `runs/runs.rst` lists
-every run.
+`signoff run --record` gave SIGNOFF PASS. The top was rebuilt from synthesis by
+the flow of commit b82ce33 against that routed slice's views, with the clock
+tree by region (`runs/top_clock_tree.rst`), and finished by the post-route ECO
+of commit 1b2c0e2 with hold and slew buffers (`runs/post_route_eco.rst`). Its
+whole `signoff run --record` gave SIGNOFF FAIL with 23 checks passed: clocks, lvs and levels now pass in substance (each failed only on its stale pending row, which is now gone), and three misses stay open, below. Each figure below names
+the run and the commit of the files that ran it, and `runs/runs.rst` lists every
+run.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
@@ -37,23 +38,23 @@ every run.
 | slice cells (synthesis) | 26,500 planned, 53,000 limit | 46,648 | `make slice-final` | 4fb1b0b |
 | top cells (synthesis) | 12,000 planned, 24,000 limit | 11,955 | `make top-final` | b82ce33 |
 | slice utilization at first placement | 52 % | 52.2 % | `make check-final LEVEL=sch_slice` | 4fb1b0b |
-| die outline | slice 13,152 um2, top 112,908 um2, top 2:1 | 149.42 x 88.02 um (13,151.8 um2), 475.20 x 237.60 um | whole `signoff run` of the slice, goals; `make check-final` of the top | 4fb1b0b; e8f4097 |
-| channels between slices | <= 12 um | 6.10 um | `make check-final LEVEL=lucuma_sch` | e8f4097 |
+| die outline | slice 13,152 um2, top 112,908 um2, top 2:1 | 149.42 x 88.02 um, 475.20 x 237.60 um | whole `signoff run` of each level, goals | 4fb1b0b, 1b2c0e2 |
+| channels between slices | <= 12 um | 6.10 um | `make check-final LEVEL=lucuma_sch` | 1b2c0e2 |
 | slice setup and hold, routed | >= 0 at SS and FF | +10.5 ps, +13.3 ps | whole `signoff run --record` of the slice, slack | 4fb1b0b |
-| top setup and hold, routed | >= 0 at SS and FF | +142.3 ps, -28.5 ps at FF before the ECO (open) | the flow's final report of the rebuilt top, scan enable free | b82ce33 |
-| top register skew after the tree | port registers within 62.5 ps of the mean | all registers 49.7 ps apart at SS and 48.2 ps at FF, port registers -13.8 to +12.6 ps | `make top-clocks` after the tree, and the tree stage's own balance | b82ce33 |
-| flat timing across both levels | >= 0 | setup +48.7 ps, hold -44.5 ps at FF (open; not run on the rebuilt levels) | `make flat-timing` on both final levels | e8f4097 |
-| SLVT share of cells | <= 35 % | 13.8 % slice, 4.6 % top before its ECO | `make check-final LEVEL=sch_slice`, the top's final cell report | 4fb1b0b, b82ce33 |
-| scan chain length | <= 300 flops | 207 to 208 (slice, 20 chains); 187 to 212 (top, 132 chains in all) | `make scan-flush` on the final netlists | 4fb1b0b; e8f4097 |
+| top setup and hold, routed | >= 0 at SS and FF | setup +81.7 ps at SS; hold -6.0 ps at SS on one scan-in endpoint (open), +1.3 ps at FF | whole `signoff run --record` of the top, slack | 1b2c0e2 |
+| top port register skew and clock slew | 62.5 ps, 60 ps | 49.0 ps, 24.1 ps (closure pass: 138 ps, 527 ps) | whole `signoff run --record` of the top, clocks | 1b2c0e2 |
+| flat timing across both levels | >= 0 | setup +51.2 ps, hold -9.8 ps at FF and -6.0 ps at SS in mode func (open), shift met | `make flat-timing` on both final levels | 1b2c0e2 |
+| SLVT share of cells | <= 35 % | 13.8 % slice, 4.6 % top | `make check-final` on both final levels | 4fb1b0b, 1b2c0e2 |
+| scan chain length | <= 300 flops | 207 to 208 (slice, 20 chains); 187 to 212 (top, 132 chains in all) | `make scan-flush` on both final netlists | 4fb1b0b, 1b2c0e2 |
 | static IR drop, slice | 1.5 % | 0.72 % | whole `signoff run --record` of the slice, ir | 4fb1b0b |
-| static IR drop, top | 1.5 % | 0.58 % (VDD), 0.34 % (VSS) | whole `signoff run --record` of the top, ir | e8f4097 |
+| static IR drop, top | 1.5 % | 3.43 % (VDD), 3.45 % (VSS) with each slice at its own run's 69.0 mW (open) | whole `signoff run --record` of the top, ir | 1b2c0e2 |
 | static IR drop, own check | 1.5 % a level, 3 % both | slice 0.24 % and 0.29 %; top 1.74 % and 1.76 % (open), both levels 2.20 % and 2.33 % on the closure pass databases | `make ir-drop` at both levels | 4fb1b0b slice; ae4a8fd on the closure pass top |
 | coverage, slice | 90 % of lines and branches | 100 %, 100 % | whole `signoff run --record` of the slice, coverage | 4fb1b0b |
-| coverage, top | 90 % of lines and branches | 99.4 %, 99.3 % | whole `signoff run --record` of the top, coverage | e8f4097 |
+| coverage, top | 90 % of lines and branches | 99.4 %, 99.3 % | whole `signoff run --record` of the top, coverage | 1b2c0e2 |
 | mutants, slice | 26 of 30 and 14 of 20 | 28 and 17 | whole `signoff run --record` of the slice, mutants | 4fb1b0b |
-| mutants, top | 26 of 30 and 14 of 20 | 29 and 17 | CI on a clean clone, `signoff run --only ...,mutants` | c05c09f |
+| mutants, top | 26 of 30 and 14 of 20 | 29 and 17 | whole `signoff run --record` of the top, mutants | 1b2c0e2 |
 | signoff, slice | SIGNOFF PASS | SIGNOFF PASS, 28 passed | `signoff run --record` (`runs/signoff.csv`) | 4fb1b0b |
-| signoff, top | SIGNOFF PASS | not yet run on the rebuilt top; the closure pass's top gave FAIL, 24 passed | `signoff run --record` (`runs/signoff.csv`) | e8f4097 |
+| signoff, top | SIGNOFF PASS | FAIL, 23 passed; open: ir (3.45 %), slack (one endpoint, -6.0 ps), electrical (8 pins); clocks, lvs and levels failed only on stale pending rows | `signoff run --record` (`runs/signoff.csv`) | 1b2c0e2 |
 
 Closed: the specification (with the five cases of the second plan review,
 DR-11 to DR-15) and the credit-cap revision's rules, the model with both
@@ -64,21 +65,34 @@ trees and ECO stages, CI with mutants at both levels (20 minutes on a clean
 clone), `make signoff`, and the project's own checks. The slice is signed off:
 its whole run at commit 4fb1b0b gave SIGNOFF PASS, and its own checks pass
 there (scan flush through 20 chains, four-state reset, floorplan, Vt and scan
-targets, IR drop 0.24 % and 0.29 %). The credit-cap revision's RTL passes its
-bench (the `credit_cap-eco` run fails on the base RTL, as it must), with 100 %
-coverage and 28 and 17 of the mutants; its patch on the routed slice passed
+targets, IR drop 0.24 % and 0.29 %). At the top the clock tree by region closed
+the port register skew (49.0 ps against 62.5 ps) and the clock slew (24.1 ps
+against 60 ps), the post-route ECO took hold from -34.9 ps to one endpoint at
+-6.0 ps, and lvs, levels, DRC, routing, gate simulation, crossings, coverage and
+mutants pass; the top's own scan flush (132 chains), four-state reset and
+floorplan checks pass on its final netlist. The credit-cap revision's RTL passes
+its bench (the `credit_cap-eco` run fails on the base RTL, as it must), with
+100 % coverage and 28 and 17 of the mutants; its patch on the routed slice passed
 equivalence and the frozen check before routing (`make slice-eco`).
 
-Open, each in `signoff/pending`: the rebuilt top has not yet been judged by a
-sign-off run. Before its ECO the flow's final report read hold -28.5 ps at FF
-on scan-in paths of the occupancy port registers and the ECO step counted 61
-slew and 7 capacitance misses; the ECO added 284 cells and resized 107, and its
-incremental route had 4,246 violations after its first pass when this
-commit landed. The top's own IR check reads 1.74 % and 1.76 % against its 1.5 %
-share with bumps of 16 um every 50 um (2.20 % and 2.33 % with the slice's,
-within the 3 % budget). Flat timing and the top's own checks were not run on the
-rebuilt levels. The credit-cap revision has no routed database yet, so neither
-of its sign-off configurations has run.
+Open, each in `signoff/pending`:
+
+- IR drop at the top: 3.43 % and 3.45 % against 1.5 %. Sign-off now gives each
+  slice its own run's power, 69.0 mW, of which 60.6 mW is the SRAMs' library
+  power; the closure pass's run gave the slices none. With the specification's
+  1.5 mW per SRAM a slice draws 32.4 mW. The project's own check, with each
+  slice's current map and bumps of 16 um every 50 um, read 1.74 % and 1.76 % on
+  the closure pass's top (2.20 % and 2.33 % with the slice's drop, within 3 %).
+- Hold at the top: -6.0 ps at SS on one scan-in path into `xbar_cfg[76]`, which
+  the ECO saw on global-route estimates 16 ps better than extraction.
+- Slew and capacitance at the top: seven AND3x1 gates of the spine drive slice
+  `nom_in` pins across the band at up to 50.7 fF against 46.08 fF, and one pin
+  reaches 342 ps against 320 ps.
+- Flat timing: hold -9.8 ps at FF on two occupancy input registers and -6.0 ps at
+  SS on the same scan-in path.
+- The credit-cap revision has no routed database: its incremental route stopped
+  twice on DRT-1231 at untouched scan-enable pins beside the patch, so neither of
+  its sign-off configurations has run.
 
 Some mutants survive that the pins do not show: at the top the node's busy
 window, the register block's busy flag after a refused access and one saturated
@@ -89,8 +103,9 @@ iteration-1 hold. A second draw of mutants on the credit-cap revision (seed 2)
 scored 26 of 30, at the bar, with survivors in the ingress class updates. The
 top's region clock buffers share their nets' names, which made the top's SPEF
 ambiguous (STA-1652); the ECO step renames them, and the clock scripts should
-name them apart at the next rebuild. Figures on SRAM paths and power rest on
-the SRAMs' typical-only views and are estimates.
+name them apart at the next rebuild. The slice's supply links extended no strap
+on the new floorplan and can go at the next rebuild. Figures on SRAM paths and
+power rest on the SRAMs' typical-only views and are estimates.
 
 ## Tools
 
