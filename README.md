@@ -48,7 +48,7 @@ run.
 | scan chain length | <= 300 flops | 207 to 208 (slice, 20 chains); 187 to 212 (top, 132 chains in all) | `make scan-flush` on both final netlists | 4fb1b0b, 1b2c0e2 |
 | static IR drop, slice | 1.5 % | 0.72 % | whole `signoff run --record` of the slice, ir | 4fb1b0b |
 | static IR drop, top | 1.5 % | 3.43 % (VDD), 3.45 % (VSS) with each slice at its own run's 69.0 mW (open) | whole `signoff run --record` of the top, ir | 1b2c0e2 |
-| static IR drop, own check | 1.5 % a level, 3 % both | slice 0.24 % and 0.29 %; top 1.74 % and 1.76 % (open), both levels 2.20 % and 2.33 % on the closure pass databases | `make ir-drop` at both levels | 4fb1b0b slice; ae4a8fd on the closure pass top |
+| static IR drop, own check | 1.5 % a level, 3 % both | slice 0.24 % and 0.29 %; top 1.70 % and 1.90 % (open); both levels 1.95 % and 2.19 % | `make ir-drop` at both levels | 4fb1b0b, 1b2c0e2 |
 | coverage, slice | 90 % of lines and branches | 100 %, 100 % | whole `signoff run --record` of the slice, coverage | 4fb1b0b |
 | coverage, top | 90 % of lines and branches | 99.4 %, 99.3 % | whole `signoff run --record` of the top, coverage | 1b2c0e2 |
 | mutants, slice | 26 of 30 and 14 of 20 | 28 and 17 | whole `signoff run --record` of the slice, mutants | 4fb1b0b |
@@ -81,8 +81,9 @@ Open, each in `signoff/pending`:
   slice its own run's power, 69.0 mW, of which 60.6 mW is the SRAMs' library
   power; the closure pass's run gave the slices none. With the specification's
   1.5 mW per SRAM a slice draws 32.4 mW. The project's own check, with each
-  slice's current map and bumps of 16 um every 50 um, read 1.74 % and 1.76 % on
-  the closure pass's top (2.20 % and 2.33 % with the slice's drop, within 3 %).
+  slice's current map and bumps of 16 um every 50 um, reads 1.70 % and 1.90 %
+  against the top's 1.5 % share (1.95 % and 2.19 % with the slice's drop, within
+  3 %).
 - Hold at the top: -6.0 ps at SS on one scan-in path into `xbar_cfg[76]`, which
   the ECO saw on global-route estimates 16 ps better than extraction.
 - Slew and capacitance at the top: seven AND3x1 gates of the spine drive slice
