@@ -328,3 +328,25 @@ violation count. A dash means the stage did not produce the figure.
      - 0
      - 19,739 cells
      - ``post_route_eco.rst``
+   * - credit-cap patch on the routed slice: patched and legalized, route stopped on DRT-1231 in its third pass
+     - 1b2c0e2
+     - slice
+     - ECO route
+     - +22.1 (before)
+     - 0
+     - +6.2 (before)
+     - -
+     - 587
+     - 222 added, 47 removed
+     - ``ci_and_credit_cap.rst``
+   * - CI on a clean clone with an empty HOME: all six steps passed, about 21 minutes
+     - 9241351
+     - both
+     - CI
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``ci_and_credit_cap.rst``

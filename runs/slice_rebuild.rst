@@ -84,3 +84,33 @@ tree and the end:
 
 Detailed routing ended with 0 violations after 87 minutes. The slice has 50,940
 standard cells (50,831 in the closure pass).
+
+Sign-off
+--------
+
+The whole ``signoff run --record`` of this slice gave::
+
+    SIGNOFF PASS sch_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - closure pass (69475e4)
+     - this run (4fb1b0b)
+   * - setup at SS, hold at FF
+     - +18.0 ps, +12.8 ps
+     - +10.5 ps, +13.3 ps
+   * - IR drop (sign-off)
+     - 1.44 %
+     - 0.72 %
+   * - clock skew, port skew
+     - -
+     - 53.0 ps, 30.4 ps
+   * - power
+     - 69.0 mW
+     - 69.0 mW
+
+The project's own checks on this slice pass: scan flush through 20 chains,
+four-state reset, check-final (SLVT 13.8 %) and IR drop (0.24 % and 0.29 %,
+with 1.5 mW per SRAM); each broken twin fails as it must.

@@ -126,7 +126,9 @@ its broken twin, the slice flow through global placement with its gate
 (unconstrained endpoints, unmatched constraints, illegal macros, open supplies)
 and the floorplan check with its broken case, and `signoff run --early` on both
 levels. The two bench runs and the flow run side by side on 5, 5 and 4 cores,
-and CI ends with the list of steps that passed. On a clean clone it took 20
+and CI ends with the list of steps that passed. A clean clone of 9241351 with
+an empty HOME passed all six steps in about 21 minutes (`runs/ci_and_credit_cap.rst`);
+an earlier clean clone took 20
 minutes, the top's mutants (19 minutes) being the longest step, while other
 layout runs kept the machine's load at 12 to 16 on its 15 cores.
 
