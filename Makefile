@@ -281,3 +281,5 @@ ci-early: ci-top-synth
 -include scripts/signoff.mk
 -include eco/eco.mk
 -include flow/sch_slice/eco.mk
+-include flow/lucuma_sch/ecorev.mk
+-include scripts/handoff.mk

@@ -2,8 +2,8 @@
 
 CHECK_SLICE_RESULTS = $(SLICE_WORK)/results/asap7/sch_slice/base
 CHECK_TOP_RESULTS = $(TOP_WORK)/results/asap7/lucuma_sch/base
-# The top's final database, netlist and parasitics come from its hold ECO (top-eco).
-CHECK_TOP_FINAL = $(TOP_WORK)/results/asap7/lucuma_sch/eco
+# The top's final database, netlist and parasitics come from its second post-route ECO round (top-eco).
+CHECK_TOP_FINAL = $(TOP_WORK)/results/asap7/lucuma_sch/eco2
 
 .PHONY: flat-timing flat-timing-broken
 

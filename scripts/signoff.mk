@@ -4,9 +4,9 @@
 
 # stages and configurations
 TOP_FINAL_TARGET ?= top-eco
-# The ECO revision's stages and sign-off configurations join here once its flow builds them.
-ECO_TARGETS ?=
-ECO_CONFIGS ?=
+# credit-cap revision
+ECO_TARGETS ?= slice-eco top-ecorev
+ECO_CONFIGS ?= signoff/sch_slice-eco.toml signoff/lucuma_sch-eco.toml
 SIGNOFF_BUILDS = slice-final $(TOP_FINAL_TARGET) $(ECO_TARGETS)
 SIGNOFF_CONFIGS = signoff/sch_slice.toml signoff/lucuma_sch.toml $(ECO_CONFIGS)
 SIGNOFF_CORES ?= $(NUM_CORES)

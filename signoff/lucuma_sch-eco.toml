@@ -11,7 +11,7 @@ gds = "build/lucuma_sch/results/asap7/lucuma_sch/ecorev/6_final.gds"
 
 # only the slice views change; the top keeps its cells, clock tree, pins and outline
 [frozen]
-start = "build/lucuma_sch/results/asap7/lucuma_sch/eco/6_final.odb"
+start = "build/lucuma_sch/results/asap7/lucuma_sch/eco2/6_final.odb"
 keep = ["ports", "netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
 
 [[macro]]
@@ -27,6 +27,11 @@ name = "sch_slice"
 lef = "build/sch_slice/views/eco/sch_slice.lef"
 gds = "build/sch_slice/results/asap7/sch_slice/eco/6_final.gds"
 lib = { slow = "build/sch_slice/views/eco/sch_slice_slow.lib", fast = "build/sch_slice/views/eco/sch_slice_fast.lib", typical = "build/sch_slice/views/eco/sch_slice_typical.lib" }
+
+# As in the base configuration: 1.5 mW per SRAM, as the statement of work sets for IR drop,
+# and the cells' 8.4 mW from the base slice's power run (the patch adds 54 gates).
+[power]
+macro_mw.sch_slice = 32.4
 
 [[mode]]
 name = "func"

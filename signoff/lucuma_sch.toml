@@ -5,8 +5,8 @@ patience = 4
 
 [files]
 synth = "build/lucuma_sch/results/asap7/lucuma_sch/base/1_2_yosys.v"
-odb = "build/lucuma_sch/results/asap7/lucuma_sch/eco/6_final.odb"
-gds = "build/lucuma_sch/results/asap7/lucuma_sch/eco/6_final.gds"
+odb = "build/lucuma_sch/results/asap7/lucuma_sch/eco2/6_final.odb"
+gds = "build/lucuma_sch/results/asap7/lucuma_sch/eco2/6_final.gds"
 
 [[macro]]
 name = "fakeram7_64x28"
@@ -21,6 +21,12 @@ name = "sch_slice"
 lef = "build/sch_slice/views/sch_slice.lef"
 gds = "build/sch_slice/results/asap7/sch_slice/base/6_final.gds"
 lib = { slow = "build/sch_slice/views/sch_slice_slow.lib", fast = "build/sch_slice/views/sch_slice_fast.lib", typical = "build/sch_slice/views/sch_slice_typical.lib" }
+
+# The statement of work sets static IR drop at 1.5 mW per SRAM. The slice's own power run
+# gives its SRAMs their library's 60.6 mW of its 69.0 mW, so each slice draws here its cells'
+# 8.4 mW from that run and 16 SRAMs at 1.5 mW: 32.4 mW.
+[power]
+macro_mw.sch_slice = 32.4
 
 [[mode]]
 name = "func"

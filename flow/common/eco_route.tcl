@@ -127,6 +127,104 @@ set repairs $::env(ECO_REPAIR)
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]
 
+# Capacitance and slew limits at every corner. repair_design left long spine nets over the
+# fast corner's capacitance limit, and a port's long wire over the slew limit. The pins still over a limit at any corner are mended below, a few passes over, and what
+# is left is reported.
+proc limit_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -max_slew -violators -verbose
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach {match pin} [regexp -all -inline -line {^Pin (\S+) [\^v] \(corner} $text] {
+    dict set pins $pin 1
+  }
+  return [dict keys $pins]
+}
+
+# The next drive strength above the master's in its family (AND3x1 -> AND3x2), skipping the
+# cells that the flow may not use
+proc larger_master {master} {
+  if {![regexp {^(.+x)(p?)([0-9]+)(_ASAP7_.+)$} [$master getName] -> stem fraction digits tail]} {
+    return ""
+  }
+  set size [expr {$fraction eq "p" ? "0.$digits" : $digits}]
+  set best ""
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      set name [$candidate getName]
+      if {![regexp {^(.+x)(p?)([0-9]+)(_ASAP7_.+)$} $name -> c_stem c_fraction c_digits c_tail]
+          || $c_stem ne $stem || $c_tail ne $tail} {
+        continue
+      }
+      set c_size [expr {$c_fraction eq "p" ? "0.$c_digits" : $c_digits}]
+      set barred 0
+      foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $name]} {
+          set barred 1
+        }
+      }
+      if {!$barred && $c_size > $size && ($best eq "" || $c_size < $best_size)} {
+        set best $candidate
+        set best_size $c_size
+      }
+    }
+  }
+  return $best
+}
+
+# A load pin over the slew limit sits at the far end of a long wire: a buffer halfway along
+# takes the wire's second half. It is built in the database (see the limits step below).
+set ::limit_buffers 0
+proc buffer_halfway {load} {
+  set net [$load getNet]
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    lassign [$driver getAvgXY] ok dx dy
+  } else {
+    set box [[lindex [$net getBTerms] 0] getBBox]
+    set dx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set dy [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  lassign [$load getAvgXY] ok lx ly
+  set x [expr {round(($dx + $lx) / 2.0)}]
+  set y [expr {round(($dy + $ly) / 2.0)}]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set block [ord::get_db_block]
+  set n [incr ::limit_buffers]
+  utl::report [format "ECO: %s/%s buffered halfway along its wire, at (%.1f, %.1f)" \
+    [[$load getInst] getName] [[$load getMTerm] getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ECO_LIMIT_BUFFER)] eco_limit_buf_$n]
+  set far [odb::dbNet_create $block eco_limit_net_$n]
+  $load disconnect
+  $load connect $far
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $far
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+# One pass on the extracted parasitics. A driver over its own limit goes one size up, and a load
+# pin over the slew limit gets a buffer. The next extraction judges the result.
+proc repair_limits {} {
+  set pins [limit_violators]
+  utl::report "ECO: [llength $pins] pins over a limit at some corner"
+  foreach pin $pins {
+    set db_pin [sta::sta_to_db_pin [get_pins $pin]]
+    if {![$db_pin isOutputSignal]} {
+      buffer_halfway $db_pin
+      continue
+    }
+    set inst [$db_pin getInst]
+    set larger [larger_master [$inst getMaster]]
+    if {$larger eq ""} {
+      utl::report "ECO: [$inst getName] ([[$inst getMaster] getName]) has no larger size"
+      continue
+    }
+    utl::report "ECO: [$inst getName] [[$inst getMaster] getName] -> [$larger getName]"
+    $inst swapMaster $larger
+  }
+}
+
 # Slew and load come first, then setup, then hold, whatever the order in ECO_REPAIR.
 if {"design" in $repairs} {
   repair_design_helper
@@ -149,6 +247,16 @@ if {"hold" in $repairs} {
   }
 }
 
+
+# The estimator takes edits made in the database behind its back badly (EST-0104 in the next
+# repair, EST-0005 in the next estimate), and the resizer's insert_buffer -location stops with a
+# floating-point exception here, so the limits come after the other repairs. A buffer that
+# splits a port's long wire makes its path faster by about half the wire's delay, which the
+# next extraction judges for hold.
+if {"limits" in $repairs} {
+  repair_limits
+}
+
 # legalization
 # Every cell that kept its place and footprint is locked, so that only new and resized cells move.
 set locked {}
@@ -158,7 +266,7 @@ foreach inst [$block getInsts] {
     continue
   }
   lassign [dict get $before $name] master x y orient
-  if {[same_footprint $master [$inst getMaster]]} {
+  if {[same_footprint $master [$inst getMaster]] && [list $x $y] eq [$inst getLocation]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
