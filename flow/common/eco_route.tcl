@@ -352,8 +352,10 @@ append_env_var route_args OR_SEED -or_seed 1
 if {[dict size $dirty] == 0} {
   utl::report "ECO: no wires changed, detailed routing skipped"
 } else {
-  # The router can stop well into its iterations on a pin without an access point (DRT-1231).
-  # The pin's net loses its wires too, and the route is run again.
+  # The router can stop well into its iterations on a pin without an access point (DRT-1231),
+  # on a cell that the ECO did not touch. Taking out the wires of the pin's net alone let the
+  # same pin stop the next route again, so every net of the cell and of its neighbours within
+  # a row loses its wires, and the route runs again.
   for {set attempt 1} {1} {incr attempt} {
     if {![catch {tee -variable route_log [list detailed_route {*}$route_args]} message]} {
       break
@@ -366,8 +368,29 @@ if {[dict size $dirty] == 0} {
       set split [string last / $pin]
       set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
       set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
-      utl::report "ECO: [[$iterm getNet] getName] rerouted for pin $pin"
-      destroy_wire [$iterm getNet]
+      set nets [list [$iterm getNet]]
+      set reach [[[lindex [$block getRows] 0] getSite] getHeight]
+      set box [$inst getBBox]
+      set x0 [expr {[$box xMin] - $reach}]
+      set y0 [expr {[$box yMin] - $reach}]
+      set x1 [expr {[$box xMax] + $reach}]
+      set y1 [expr {[$box yMax] + $reach}]
+      foreach other [$block getInsts] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] >= $x0 && [$other_box xMin] <= $x1
+            && [$other_box yMax] >= $y0 && [$other_box yMin] <= $y1} {
+          foreach other_iterm [$other getITerms] {
+            set net [$other_iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+              lappend nets $net
+            }
+          }
+        }
+      }
+      foreach net [lsort -unique $nets] {
+        utl::report "ECO: [$net getName] rerouted for pin $pin"
+        destroy_wire $net
+      }
     }
   }
   unset route_log
