@@ -58,8 +58,8 @@ ROUTE_HASH := $(call content_hash,$(SLICE_FLOW)/route.mk,$(GRT_HASH))
 # The final stage ends with a setup ECO on the routed slice, threshold-voltage swaps that keep
 # this margin in ps.
 ECO_SETUP_MARGIN = 20
-FINAL_HASH := $(call content_hash,$(SLICE_FLOW)/final.mk $(SLICE_FLOW)/final_report.tcl $(SLICE_FLOW)/power_links.tcl \
-  $(SLICE_FLOW)/m5_signals.py $(SLICE_FLOW)/eco_setup.tcl,$(ROUTE_HASH) $(ECO_SETUP_MARGIN))
+FINAL_HASH := $(call content_hash,$(SLICE_FLOW)/final.mk $(SLICE_FLOW)/final_report.tcl $(SLICE_FLOW)/reserve_fill.tcl \
+  $(SLICE_FLOW)/eco_setup.tcl,$(ROUTE_HASH) $(ECO_SETUP_MARGIN))
 
 SYNTH_STAMP = $(SLICE_STAMPS)/synth-$(SYNTH_HASH)
 FLOORPLAN_STAMP = $(SLICE_STAMPS)/floorplan-$(FLOORPLAN_HASH)
@@ -119,12 +119,12 @@ $(ROUTE_STAMP): | $(GRT_STAMP)
 	$(ORFS_SLICE) do-5_2_route
 	mkdir -p $(SLICE_STAMPS) && touch $@
 
-# fill cells, supply links of stacked SRAMs, the final report with parasitics for each corner,
-# and the GDS
+# fill cells, the fill under the spare-cell reserve with a check of the SRAM supplies, the final
+# report with parasitics for each corner, and the GDS
 $(FINAL_STAMP): | $(ROUTE_STAMP)
 	rm -f $(SLICE_STAMPS)/final-*
 	$(ORFS_SLICE) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
-	$(ORFS_SLICE) run RUN_SCRIPT=$(SLICE_FLOW)/power_links.tcl RUN_LOG_NAME_STEM=6_1_power_links
+	$(ORFS_SLICE) run RUN_SCRIPT=$(SLICE_FLOW)/reserve_fill.tcl RUN_LOG_NAME_STEM=6_1_reserve_fill
 	$(ORFS_SLICE) do-6_report
 	cp $(SLICE_WORK)/logs/asap7/sch_slice/base/6_report.log \
 	  $(SLICE_WORK)/logs/asap7/sch_slice/base/6_report_before_eco.log

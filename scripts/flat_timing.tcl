@@ -29,7 +29,7 @@ foreach slice $slices {
     error "flat_timing: [get_full_name $slice] is not linked to the slice netlist"
   }
 }
-set slice_names [lsort [lmap slice $slices {get_full_name $slice}]]
+set ::slice_names [lsort [lmap slice $slices {get_full_name $slice}]]
 
 # constraints
 # The SDC reads SIGNOFF_MODE, and sets its port budgets from the propagated clock once the
@@ -37,7 +37,37 @@ set slice_names [lsort [lmap slice $slices {get_full_name $slice}]]
 if {$clocked} {
   set ::clock_tree_built 1
 }
+# The top's port budgets stand against the register whose clock arrives nearest the mean of the
+# top's own registers, as in the top's runs and in sign-off, where each slice is a block whose
+# registers are not counted. The flat netlist shows the slices' registers too, and with them in
+# the mean the port budgets moved with the slices' insertion delay (hold at the occupancy
+# inputs read 10 ps worse at FF). They are left out while the SDC reads.
+rename ::sta::all_registers ::flat_timing_all_registers
+proc ::sta::all_registers {args} {
+  set top {}
+  foreach object [::flat_timing_all_registers {*}$args] {
+    set name [get_full_name $object]
+    set inside 0
+    foreach slice $::slice_names {
+      if {[string first "$slice/" $name] == 0} {
+        set inside 1
+        break
+      }
+    }
+    if {!$inside} {
+      lappend top $object
+    }
+  }
+  return $top
+}
 read_sdc $::env(FLAT_SDC)
+rename ::sta::all_registers ""
+rename ::flat_timing_all_registers ::sta::all_registers
+foreach clock_name {clk ring_clk} {
+  foreach pin [array names ::clock_arrival::chosen "$clock_name,*"] {
+    puts "flat_timing: port budgets of $clock_name against [lindex [split $pin ,] 1]"
+  }
+}
 if {$clocked} {
   set_propagated_clock [all_clocks]
 }

@@ -9,7 +9,6 @@ ECO_TARGETS ?= slice-eco top-ecorev
 ECO_CONFIGS ?= signoff/sch_slice-eco.toml signoff/lucuma_sch-eco.toml
 SIGNOFF_BUILDS = slice-final $(TOP_FINAL_TARGET) $(ECO_TARGETS)
 SIGNOFF_CONFIGS = signoff/sch_slice.toml signoff/lucuma_sch.toml $(ECO_CONFIGS)
-SIGNOFF_CORES ?= $(NUM_CORES)
 
 # own checks, as TARGET@LEVEL or TARGET; the top's IR drop needs the slice's power, so the slice
 # comes first
@@ -23,31 +22,71 @@ SIGNOFF_KEYS = $(SIGNOFF_BUILDS) $(foreach config,$(SIGNOFF_CONFIGS),signoff-$(c
 SIGNOFF_STEPS_DIR ?= $(SIGNOFF_OUT)/steps
 
 # Steps call make through this variable rather than $(MAKE), so that make -n signoff prints the
-# steps instead of running them. They run with -j 1 because the stages hand the flow's make
+# steps instead of running them. Each step runs with -j 1 because the stages hand the flow's make
 # several goals at once, which must run in order.
 SIGNOFF_MAKE = $(MAKE) --no-print-directory -j 1
 
-# One step: its output goes to KEY.log and its exit status to KEY.status. The line itself always
-# ends well, so that every later step still runs.
+# The steps run side by side as far as their order allows, SIGNOFF_JOBS at a time: once the
+# slice is final, the top, the slice's credit-cap ECO, the slice's sign-off and its own checks go
+# together. Each step has its own thread count, so that the machine is full but not
+# oversubscribed; no thread count enters a stage's hash.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_SLICE_CORES ?= 14
+SIGNOFF_TOP_CORES ?= 8
+SIGNOFF_ECO_CORES ?= 4
+SIGNOFF_CORES ?= 4
+
+# what each step waits for
+slice_checks = $(filter %@sch_slice,$(SIGNOFF_CHECKS)) check-floorplan check-floorplan-broken
+top_checks = $(filter %@lucuma_sch,$(SIGNOFF_CHECKS)) flat-timing flat-timing-broken
+signoff_after_top-eco = slice-final
+signoff_after_slice-eco = slice-final
+signoff_after_top-ecorev = top-eco slice-eco
+signoff_after_signoff-sch_slice = slice-final
+signoff_after_signoff-lucuma_sch = $(TOP_FINAL_TARGET)
+signoff_after_signoff-sch_slice-eco = slice-eco
+signoff_after_signoff-lucuma_sch-eco = top-ecorev
+$(foreach check,$(slice_checks),$(eval signoff_after_$(check) = slice-final))
+$(foreach check,$(top_checks),$(eval signoff_after_$(check) = $(TOP_FINAL_TARGET)))
+# The IR check takes a level's cell power from that level's sign-off run, and the top's adds
+# the slice's own drop.
+signoff_after_ir-drop@sch_slice += signoff-sch_slice
+signoff_after_ir-drop-broken@sch_slice += signoff-sch_slice
+signoff_after_ir-drop@lucuma_sch += signoff-lucuma_sch ir-drop@sch_slice
+signoff_after_ir-drop-broken@lucuma_sch += signoff-lucuma_sch ir-drop@sch_slice
+
+# each step's command
+signoff_command_slice-final = $(SIGNOFF_MAKE) slice-final NUM_CORES=$(SIGNOFF_SLICE_CORES)
+signoff_command_$(TOP_FINAL_TARGET) = $(SIGNOFF_MAKE) $(TOP_FINAL_TARGET) TOP_CORES=$(SIGNOFF_TOP_CORES)
+signoff_command_slice-eco = $(SIGNOFF_MAKE) slice-eco NUM_CORES=$(SIGNOFF_ECO_CORES)
+signoff_command_top-ecorev = $(SIGNOFF_MAKE) top-ecorev TOP_CORES=$(SIGNOFF_ECO_CORES)
+$(foreach config,$(SIGNOFF_CONFIGS),$(eval signoff_command_signoff-$(call config_name,$(config)) = \
+  signoff run --record $(config) --out $(SIGNOFF_OUT)/$(call config_name,$(config)) -j $(SIGNOFF_CORES)))
+$(foreach check,$(SIGNOFF_CHECKS),$(eval signoff_command_$(check) = $(SIGNOFF_MAKE) $(subst @, LEVEL=,$(check))))
+
+# One step: its output goes to KEY.log and its exit status to KEY.status. A step whose build
+# failed does not run and fails too, so that no step rebuilds what another builds beside it; a
+# step that only has to come after another runs whatever that one's verdict. The line itself always ends well, so that every later step still runs.
 signoff_record = { $(2); echo $$? > $(SIGNOFF_STEPS_DIR)/$(1).status; } 2>&1 | tee $(SIGNOFF_STEPS_DIR)/$(1).log
 
-define signoff_make_step
-$(call signoff_record,$(1),$(SIGNOFF_MAKE) $(subst @, LEVEL=,$(1)))
-
-endef
-
-define signoff_run_step
-$(call signoff_record,signoff-$(call config_name,$(1)),signoff run --record $(1) \
-  --out $(SIGNOFF_OUT)/$(call config_name,$(1)) -j $(SIGNOFF_CORES))
-
-endef
+.PHONY: $(addprefix signoff-step-,$(SIGNOFF_KEYS))
+$(foreach key,$(SIGNOFF_KEYS),$(eval signoff-step-$(key): $(addprefix signoff-step-,$(signoff_after_$(key)))))
+$(addprefix signoff-step-,$(SIGNOFF_KEYS)):
+	@key=$(@:signoff-step-%=%); \
+	for before in $(filter $(SIGNOFF_BUILDS),$(signoff_after_$(@:signoff-step-%=%))); do \
+	  if [ "`cat $(SIGNOFF_STEPS_DIR)/$$before.status 2>/dev/null`" != 0 ]; then \
+	    echo "$$key: not run, because $$before did not pass" | tee $(SIGNOFF_STEPS_DIR)/$$key.log; \
+	    echo 1 > $(SIGNOFF_STEPS_DIR)/$$key.status; exit 0; \
+	  fi; \
+	done; \
+	echo "signoff step $$key begins at `date -u +%H:%M:%S`"; \
+	$(call signoff_record,$(@:signoff-step-%=%),$(signoff_command_$(@:signoff-step-%=%))); \
+	echo "signoff step $$key ends at `date -u +%H:%M:%S`"
 
 signoff:
 	rm -rf $(SIGNOFF_STEPS_DIR)
 	mkdir -p $(SIGNOFF_STEPS_DIR)
-	$(foreach step,$(SIGNOFF_BUILDS),$(call signoff_make_step,$(step)))
-	$(foreach config,$(SIGNOFF_CONFIGS),$(call signoff_run_step,$(config)))
-	$(foreach step,$(SIGNOFF_CHECKS),$(call signoff_make_step,$(step)))
+	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) $(addprefix signoff-step-,$(SIGNOFF_KEYS))
 	$(SIGNOFF_MAKE) signoff-summary
 
 # A build or own check passes on exit status 0. A sign-off run passes only on SIGNOFF PASS with
