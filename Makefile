@@ -196,6 +196,18 @@ check-floorplan-broken: $(PLACE_STAMP)
 	grep -q "^FAIL  pin sides" $(SLICE_WORK)/logs/asap7/sch_slice/base/check_floorplan_broken.log
 	grep -q "^FAIL  routing layers" $(SLICE_WORK)/logs/asap7/sch_slice/base/check_floorplan_broken.log
 
+# The SRAM supply check of the final stage must stop on a grid that misses an SRAM. It reads the
+# final database and writes nothing back.
+.PHONY: reserve-fill-broken
+reserve-fill-broken: $(FINAL_STAMP)
+	mkdir -p $(SLICE_WORK)/broken
+	! $(ORFS_SLICE) run RUN_SCRIPT=$(SLICE_FLOW)/reserve_fill.tcl RUN_LOG_NAME_STEM=reserve_fill_broken \
+	  RESERVE_FILL_INPUT=$(SLICE_RESULTS)/6_final.odb RESERVE_FILL_OUTPUT=$(SLICE_WORK)/broken/reserve_fill.odb \
+	  RESERVE_FILL_CASE=$(CURDIR)/tests/cases/reserve_fill_broken.tcl
+	grep -q "SRAM grids that reach no M6 strap of their net: .* VDD" \
+	  $(SLICE_WORK)/logs/asap7/sch_slice/base/reserve_fill_broken.log
+	@echo "reserve-fill-broken: PASS (the broken case fails)"
+
 # Metrics reports are left out to save about half a minute a stage; the gate reports timing.
 ci-flow:
 	$(MAKE) --no-print-directory slice-gate check-floorplan check-floorplan-broken PLACE_UNTIL=global \

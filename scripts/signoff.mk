@@ -14,7 +14,7 @@ SIGNOFF_CONFIGS = signoff/sch_slice.toml signoff/lucuma_sch.toml $(ECO_CONFIGS)
 # comes first
 SIGNOFF_CHECKS = $(foreach check,scan-flush reset-x ir-drop check-final, \
   $(foreach level,sch_slice lucuma_sch,$(check)@$(level) $(check)-broken@$(level))) \
-  flat-timing flat-timing-broken check-floorplan check-floorplan-broken
+  flat-timing flat-timing-broken check-floorplan check-floorplan-broken reserve-fill-broken
 
 config_name = $(basename $(notdir $(1)))
 SIGNOFF_KEYS = $(SIGNOFF_BUILDS) $(foreach config,$(SIGNOFF_CONFIGS),signoff-$(call config_name,$(config))) \
@@ -37,7 +37,7 @@ SIGNOFF_ECO_CORES ?= 4
 SIGNOFF_CORES ?= 4
 
 # what each step waits for
-slice_checks = $(filter %@sch_slice,$(SIGNOFF_CHECKS)) check-floorplan check-floorplan-broken
+slice_checks = $(filter %@sch_slice,$(SIGNOFF_CHECKS)) check-floorplan check-floorplan-broken reserve-fill-broken
 top_checks = $(filter %@lucuma_sch,$(SIGNOFF_CHECKS)) flat-timing flat-timing-broken
 signoff_after_top-eco = slice-final
 signoff_after_slice-eco = slice-final

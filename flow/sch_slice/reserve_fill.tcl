@@ -2,8 +2,15 @@
 # the core grid
 
 source $::env(SCRIPTS_DIR)/util.tcl
-read_db $::env(RESULTS_DIR)/6_1_fill.odb
+set input [expr {[info exists ::env(RESERVE_FILL_INPUT)] ? $::env(RESERVE_FILL_INPUT) : "$::env(RESULTS_DIR)/6_1_fill.odb"}]
+set output [expr {[info exists ::env(RESERVE_FILL_OUTPUT)] ? $::env(RESERVE_FILL_OUTPUT) : "$::env(RESULTS_DIR)/6_1_fill.odb"}]
+read_db $input
 set block [ord::get_db_block]
+
+# a deliberately broken case, for the check's own test
+if {[info exists ::env(RESERVE_FILL_CASE)] && $::env(RESERVE_FILL_CASE) ne ""} {
+  source $::env(RESERVE_FILL_CASE)
+}
 
 # The reserve's placement blockages kept the fill out, which left n-well islands between them
 # with no tap (sign-off lvs, wells). Once routed they have done their work.
@@ -68,4 +75,4 @@ if {[llength $unlinked] > 0} {
   error "reserve_fill: SRAM grids that reach no M6 strap of their net: [join $unlinked {, }]"
 }
 utl::report "Reserve fill: $checked SRAM supplies reach the core grid"
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_db $output
