@@ -30,11 +30,16 @@ SIGNOFF_MAKE = $(MAKE) --no-print-directory -j 1
 # slice is final, the top, the slice's credit-cap ECO, the slice's sign-off and its own checks go
 # together. Each step has its own thread count, so that the machine is full but not
 # oversubscribed; no thread count enters a stage's hash.
+# The top's build and sign-off are the longest steps, so they get the most threads; a sign-off
+# run's thread count can be set for each configuration (SIGNOFF_CORES_lucuma_sch, say).
 SIGNOFF_JOBS ?= 4
 SIGNOFF_SLICE_CORES ?= 14
-SIGNOFF_TOP_CORES ?= 8
-SIGNOFF_ECO_CORES ?= 4
-SIGNOFF_CORES ?= 4
+SIGNOFF_TOP_CORES ?= 11
+SIGNOFF_ECO_CORES ?= 3
+SIGNOFF_CORES ?= 3
+SIGNOFF_CORES_lucuma_sch ?= 8
+SIGNOFF_CORES_lucuma_sch-eco ?= 6
+signoff_cores = $(or $(SIGNOFF_CORES_$(1)),$(SIGNOFF_CORES))
 
 # what each step waits for
 slice_checks = $(filter %@sch_slice,$(SIGNOFF_CHECKS)) check-floorplan check-floorplan-broken reserve-fill-broken
@@ -61,7 +66,8 @@ signoff_command_$(TOP_FINAL_TARGET) = $(SIGNOFF_MAKE) $(TOP_FINAL_TARGET) TOP_CO
 signoff_command_slice-eco = $(SIGNOFF_MAKE) slice-eco NUM_CORES=$(SIGNOFF_ECO_CORES)
 signoff_command_top-ecorev = $(SIGNOFF_MAKE) top-ecorev TOP_CORES=$(SIGNOFF_ECO_CORES)
 $(foreach config,$(SIGNOFF_CONFIGS),$(eval signoff_command_signoff-$(call config_name,$(config)) = \
-  signoff run --record $(config) --out $(SIGNOFF_OUT)/$(call config_name,$(config)) -j $(SIGNOFF_CORES)))
+  signoff run --record $(config) --out $(SIGNOFF_OUT)/$(call config_name,$(config)) \
+  -j $(call signoff_cores,$(call config_name,$(config)))))
 $(foreach check,$(SIGNOFF_CHECKS),$(eval signoff_command_$(check) = $(SIGNOFF_MAKE) $(subst @, LEVEL=,$(check))))
 
 # One step: its output goes to KEY.log and its exit status to KEY.status. A step whose build
