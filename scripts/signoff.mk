@@ -34,12 +34,14 @@ SIGNOFF_MAKE = $(MAKE) --no-print-directory -j 1
 # run's thread count can be set for each configuration (SIGNOFF_CORES_lucuma_sch, say).
 SIGNOFF_JOBS ?= 4
 SIGNOFF_SLICE_CORES ?= 14
-SIGNOFF_TOP_CORES ?= 11
+SIGNOFF_TOP_CORES ?= 12
 SIGNOFF_ECO_CORES ?= 3
 SIGNOFF_CORES ?= 3
-SIGNOFF_CORES_lucuma_sch ?= 8
+SIGNOFF_CORES_lucuma_sch ?= 10
 SIGNOFF_CORES_lucuma_sch-eco ?= 6
 signoff_cores = $(or $(SIGNOFF_CORES_$(1)),$(SIGNOFF_CORES))
+# The steps beside the top's build yield to it.
+SIGNOFF_SIDE = nice -n 10
 
 # what each step waits for
 slice_checks = $(filter %@sch_slice,$(SIGNOFF_CHECKS)) check-floorplan check-floorplan-broken reserve-fill-broken
@@ -63,12 +65,13 @@ signoff_after_ir-drop-broken@lucuma_sch += signoff-lucuma_sch ir-drop@sch_slice
 # each step's command
 signoff_command_slice-final = $(SIGNOFF_MAKE) slice-final NUM_CORES=$(SIGNOFF_SLICE_CORES)
 signoff_command_$(TOP_FINAL_TARGET) = $(SIGNOFF_MAKE) $(TOP_FINAL_TARGET) TOP_CORES=$(SIGNOFF_TOP_CORES)
-signoff_command_slice-eco = $(SIGNOFF_MAKE) slice-eco NUM_CORES=$(SIGNOFF_ECO_CORES)
+signoff_command_slice-eco = $(SIGNOFF_SIDE) $(SIGNOFF_MAKE) slice-eco NUM_CORES=$(SIGNOFF_ECO_CORES)
 signoff_command_top-ecorev = $(SIGNOFF_MAKE) top-ecorev TOP_CORES=$(SIGNOFF_ECO_CORES)
 $(foreach config,$(SIGNOFF_CONFIGS),$(eval signoff_command_signoff-$(call config_name,$(config)) = \
-  signoff run --record $(config) --out $(SIGNOFF_OUT)/$(call config_name,$(config)) \
+  $(if $(filter sch_slice%,$(call config_name,$(config))),$(SIGNOFF_SIDE)) signoff run --record $(config) --out $(SIGNOFF_OUT)/$(call config_name,$(config)) \
   -j $(call signoff_cores,$(call config_name,$(config)))))
-$(foreach check,$(SIGNOFF_CHECKS),$(eval signoff_command_$(check) = $(SIGNOFF_MAKE) $(subst @, LEVEL=,$(check))))
+$(foreach check,$(SIGNOFF_CHECKS),$(eval signoff_command_$(check) = $(if $(filter $(slice_checks),$(check)),$(SIGNOFF_SIDE)) \
+  $(SIGNOFF_MAKE) $(subst @, LEVEL=,$(check))))
 
 # One step: its output goes to KEY.log and its exit status to KEY.status. A step whose build
 # failed does not run and fails too, so that no step rebuilds what another builds beside it; a
