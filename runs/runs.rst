@@ -350,3 +350,14 @@ violation count. A dash means the stage did not produce the figure.
      - -
      - -
      - ``ci_and_credit_cap.rst``
+   * - CI on a clean clone with an empty HOME: all six steps passed, 21 min 12 s (02:27 to 02:48 UTC)
+     - c1b0d23
+     - both
+     - CI
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``release_1_0.rst``
