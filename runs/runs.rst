@@ -361,3 +361,47 @@ violation count. A dash means the stage did not produce the figure.
      - -
      - -
      - ``release_1_0.rst``
+   * - release run (``make signoff``, empty build folder): slice rebuilt from synthesis, whole ``signoff run --record``: SIGNOFF PASS, 28 passed; every own check of the slice passed
+     - 393c1f2
+     - slice
+     - sign-off
+     - +10.5
+     - 0
+     - +13.3
+     - 0
+     - 0
+     - 5,951 (50,940 cells)
+     - ``release_1_0.rst``
+   * - release run: top rebuilt from synthesis with the 5.4 um grid, routed and through the first post-route ECO round (flow's figures; the second round was stopped in routing)
+     - 393c1f2
+     - top
+     - ECO round 1
+     - +102.5
+     - 0
+     - +14.3 (SS), +1.0 (FF)
+     - 0
+     - 0
+     - 11,955 cells at synthesis
+     - ``release_1_0.rst``
+   * - release run: credit-cap patch on the rebuilt slice; route stopped on DRT-1231 at the same pin in its third pass, retried after taking out 34 nets' wires; stopped before the retry's third pass
+     - 393c1f2
+     - slice
+     - ECO route
+     - +22.1 (before)
+     - 0
+     - +6.2 (before)
+     - -
+     - -
+     - 222 added, 47 removed
+     - ``release_1_0.rst``
+   * - smallest case of the buffer-insertion crash, four variants on the rebuilt slice's global-routed database: signal 8 only after a routed estimate
+     - c1b0d23
+     - slice
+     - reproducer
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``eco_route_crash.rst``

@@ -42,10 +42,10 @@ if {$clocked} {
 # registers are not counted. The flat netlist shows the slices' registers too, and with them in
 # the mean the port budgets moved with the slices' insertion delay (hold at the occupancy
 # inputs read 10 ps worse at FF). They are left out while the SDC reads.
-rename ::sta::all_registers ::flat_timing_all_registers
+rename ::sta::all_registers ::sta::flat_timing_all_registers
 proc ::sta::all_registers {args} {
   set top {}
-  foreach object [::flat_timing_all_registers {*}$args] {
+  foreach object [::sta::flat_timing_all_registers {*}$args] {
     set name [get_full_name $object]
     set inside 0
     foreach slice $::slice_names {
@@ -62,7 +62,7 @@ proc ::sta::all_registers {args} {
 }
 read_sdc $::env(FLAT_SDC)
 rename ::sta::all_registers ""
-rename ::flat_timing_all_registers ::sta::all_registers
+rename ::sta::flat_timing_all_registers ::sta::all_registers
 foreach clock_name {clk ring_clk} {
   foreach pin [array names ::clock_arrival::chosen "$clock_name,*"] {
     puts "flat_timing: port budgets of $clock_name against [lindex [split $pin ,] 1]"

@@ -20,40 +20,41 @@ resets), the implementation plan with its floorplan, budgets and clocking in
 RTL freeze: commit 89324d3. Later RTL changes need a reason from a report, a
 review or a failing test.
 
-The slice was rebuilt from synthesis by the flow of commit 4fb1b0b, with whole
-SRAM supplies from the floorplan on, wire estimates scaled to extraction and a
-40 ps hold budget on `fin_out` (`runs/slice_rebuild.rst`), and its whole
-`signoff run --record` gave SIGNOFF PASS. The top was rebuilt from synthesis by
-the flow of commit b82ce33 against that routed slice's views, with the clock
-tree by region (`runs/top_clock_tree.rst`), and finished by the post-route ECO
-of commit 1b2c0e2 with hold and slew buffers (`runs/post_route_eco.rst`). Its
-whole `signoff run --record` gave SIGNOFF FAIL with 23 checks passed: clocks, lvs and levels now pass in substance (each failed only on its stale pending row, which is now gone), and three misses stay open, below. Each figure below names
-the run and the commit of the files that ran it, and `runs/runs.rst` lists every
-run.
+Release 1.0 is not made. Its run, one `make signoff` into an empty build
+folder (`runs/release_1_0.rst`), started at commit 393c1f2 and was stopped
+while the top's second post-route ECO round was routing: the slice was rebuilt
+from synthesis and its whole `signoff run --record` gave SIGNOFF PASS again,
+with every own check of the slice passing; the top was rebuilt from synthesis
+with the 5.4 um grid and its first ECO round routed with 0 violations, but no
+sign-off run has judged the rebuilt top; and the credit-cap revision's route
+stopped again on DRT-1231. The top's sign-off figures below therefore still
+come from its last whole run, at commit 1b2c0e2, on the layout before the new
+grid and the second ECO round. Each figure names the run and the commit of the
+files that ran it, and `runs/runs.rst` lists every run.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| grants per port per slot (workload) | >= 1.0 | 1.0 | whole `signoff run --record` of the slice, `+test=workload` | 4fb1b0b |
-| update to crossbar, idle (cycles) | <= 20 | 16 | same run, `+test=latency` | 4fb1b0b |
-| slice cells (synthesis) | 26,500 planned, 53,000 limit | 46,648 | `make slice-final` | 4fb1b0b |
+| grants per port per slot (workload) | >= 1.0 | 1.0 | release run, whole `signoff run --record` of the slice, `+test=workload` | 393c1f2 |
+| update to crossbar, idle (cycles) | <= 20 | 16 | same run, `+test=latency` | 393c1f2 |
+| slice cells (synthesis) | 26,500 planned, 53,000 limit | 46,648 | release run, `make slice-final` | 393c1f2 |
 | top cells (synthesis) | 12,000 planned, 24,000 limit | 11,955 | `make top-final` | b82ce33 |
-| slice utilization at first placement | 52 % | 52.2 % | `make check-final LEVEL=sch_slice` | 4fb1b0b |
-| die outline | slice 13,152 um2, top 112,908 um2, top 2:1 | 149.42 x 88.02 um, 475.20 x 237.60 um | whole `signoff run` of each level, goals | 4fb1b0b, 1b2c0e2 |
+| slice utilization at first placement | 52 % | 52.3 % | release run, `make check-final LEVEL=sch_slice` | 393c1f2 |
+| die outline | slice 13,152 um2, top 112,908 um2, top 2:1 | 149.42 x 88.02 um, 475.20 x 237.60 um | whole `signoff run` of each level, goals (the slice's in the release run) | 393c1f2, 1b2c0e2 |
 | channels between slices | <= 12 um | 6.10 um | `make check-final LEVEL=lucuma_sch` | 1b2c0e2 |
-| slice setup and hold, routed | >= 0 at SS and FF | +10.5 ps, +13.3 ps | whole `signoff run --record` of the slice, slack | 4fb1b0b |
+| slice setup and hold, routed | >= 0 at SS and FF | +10.5 ps, +13.3 ps | release run, whole `signoff run --record` of the slice, slack | 393c1f2 |
 | top setup and hold, routed | >= 0 at SS and FF | setup +81.7 ps at SS; hold -6.0 ps at SS on one scan-in endpoint (open), +1.3 ps at FF | whole `signoff run --record` of the top, slack | 1b2c0e2 |
 | top port register skew and clock slew | 62.5 ps, 60 ps | 49.0 ps, 24.1 ps (closure pass: 138 ps, 527 ps) | whole `signoff run --record` of the top, clocks | 1b2c0e2 |
 | flat timing across both levels | >= 0 | setup +51.2 ps, hold -9.8 ps at FF and -6.0 ps at SS in mode func (open), shift met | `make flat-timing` on both final levels | 1b2c0e2 |
-| SLVT share of cells | <= 35 % | 13.8 % slice, 4.6 % top | `make check-final` on both final levels | 4fb1b0b, 1b2c0e2 |
-| scan chain length | <= 300 flops | 207 to 208 (slice, 20 chains); 187 to 212 (top, 132 chains in all) | `make scan-flush` on both final netlists | 4fb1b0b, 1b2c0e2 |
-| static IR drop, slice | 1.5 % | 0.72 % | whole `signoff run --record` of the slice, ir | 4fb1b0b |
+| SLVT share of cells | <= 35 % | 13.8 % slice, 4.6 % top | `make check-final` on both final levels (the slice's in the release run) | 393c1f2, 1b2c0e2 |
+| scan chain length | <= 300 flops | 207 to 208 (slice, 20 chains); 187 to 212 (top, 132 chains in all) | `make scan-flush` on both final netlists (the slice's in the release run) | 393c1f2, 1b2c0e2 |
+| static IR drop, slice | 1.5 % | 0.72 % | release run, whole `signoff run --record` of the slice, ir | 393c1f2 |
 | static IR drop, top | 1.5 % | 3.43 % (VDD), 3.45 % (VSS) with each slice at its own run's 69.0 mW (open) | whole `signoff run --record` of the top, ir | 1b2c0e2 |
-| static IR drop, own check | 1.5 % a level, 3 % both | slice 0.24 % and 0.29 %; top 1.70 % and 1.90 % (open); both levels 1.95 % and 2.19 % | `make ir-drop` at both levels | 4fb1b0b, 1b2c0e2 |
-| coverage, slice | 90 % of lines and branches | 100 %, 100 % | whole `signoff run --record` of the slice, coverage | 4fb1b0b |
+| static IR drop, own check | 1.5 % a level, 3 % both | slice 0.24 % and 0.29 %; top 1.70 % and 1.90 % (open); both levels 1.95 % and 2.19 % | `make ir-drop` at both levels (the slice's in the release run) | 393c1f2, 1b2c0e2 |
+| coverage, slice | 90 % of lines and branches | 100 %, 100 % | release run, whole `signoff run --record` of the slice, coverage | 393c1f2 |
 | coverage, top | 90 % of lines and branches | 99.4 %, 99.3 % | whole `signoff run --record` of the top, coverage | 1b2c0e2 |
-| mutants, slice | 26 of 30 and 14 of 20 | 28 and 17 | whole `signoff run --record` of the slice, mutants | 4fb1b0b |
+| mutants, slice | 26 of 30 and 14 of 20 | 28 and 17 | release run, whole `signoff run --record` of the slice, mutants | 393c1f2 |
 | mutants, top | 26 of 30 and 14 of 20 | 29 and 17 | whole `signoff run --record` of the top, mutants | 1b2c0e2 |
-| signoff, slice | SIGNOFF PASS | SIGNOFF PASS, 28 passed | `signoff run --record` (`runs/signoff.csv`) | 4fb1b0b |
+| signoff, slice | SIGNOFF PASS | SIGNOFF PASS, 28 passed | release run, `signoff run --record` (`runs/signoff.csv`) | 393c1f2 |
 | signoff, top | SIGNOFF PASS | FAIL, 23 passed; open: ir (3.45 %), slack (one endpoint, -6.0 ps), electrical (8 pins); clocks, lvs and levels failed only on stale pending rows | `signoff run --record` (`runs/signoff.csv`) | 1b2c0e2 |
 
 Closed: the specification (with the five cases of the second plan review,
@@ -61,11 +62,13 @@ DR-11 to DR-15) and the credit-cap revision's rules, the model with both
 revisions, the RTL of both levels, the testbench (eleven runs, twelve on the
 credit-cap revision) and a unit bench of the ring bridge, constraints for modes
 `func` and `shift`, the flow of both levels to GDS with scan stitching, clock
-trees and ECO stages, CI with mutants at both levels (20 minutes on a clean
-clone), `make signoff`, and the project's own checks. The slice is signed off:
-its whole run at commit 4fb1b0b gave SIGNOFF PASS, and its own checks pass
-there (scan flush through 20 chains, four-state reset, floorplan, Vt and scan
-targets, IR drop 0.24 % and 0.29 %). At the top the clock tree by region closed
+trees and ECO stages, CI with mutants at both levels (21 minutes on a clean
+clone of c1b0d23), `make signoff` with its steps side by side, and the project's
+own checks. The slice is signed off: rebuilt from an empty build folder in the
+release run (commit 393c1f2), its whole run gave SIGNOFF PASS, and its own
+checks pass there (scan flush through 20 chains, four-state reset, floorplan,
+utilization, Vt mix, IR drop 0.24 % and 0.29 %, and the final stage's SRAM
+supply check), each broken case failing as it must. At the top the clock tree by region closed
 the port register skew (49.0 ps against 62.5 ps) and the clock slew (24.1 ps
 against 60 ps), the post-route ECO took hold from -34.9 ps to one endpoint at
 -6.0 ps, and lvs, levels, DRC, routing, gate simulation, crossings, coverage and
@@ -75,8 +78,18 @@ its bench (the `credit_cap-eco` run fails on the base RTL, as it must), with
 100 % coverage and 28 and 17 of the mutants; its patch on the routed slice passed
 equivalence and the frozen check before routing (`make slice-eco`).
 
-Open, each in `signoff/pending`:
+Open, each in `signoff/pending` with the figures of the last run that judged it:
 
+- The rebuilt top is not judged. In the release run it was rebuilt from
+  synthesis with the 5.4 um grid (global route without overflow, detailed route
+  with 0 violations) and its first post-route ECO round added 500 cells and
+  rerouted 1,226 nets with 0 violations; the second round was still routing
+  when the session's work was landed. An informative `signoff run --only
+  slack,electrical,clocks,power,ir` on the first round's layout, from a scratch
+  copy of the configuration that points at that round (no sign-off), passed
+  slack (36 of 36 items) and failed electrical on four capacitance pins, worst
+  51.2 fF against 46.08 fF: the four AND3x1 spine drivers that the second round
+  resizes to AND3x2 (`runs/release_1_0.rst`).
 - IR drop at the top: 3.43 % and 3.45 % against 1.5 %. Sign-off now gives each
   slice its own run's power, 69.0 mW, of which 60.6 mW is the SRAMs' library
   power; the closure pass's run gave the slices none. With the specification's
@@ -90,10 +103,15 @@ Open, each in `signoff/pending`:
   `nom_in` pins across the band at up to 50.7 fF against 46.08 fF, and one pin
   reaches 342 ps against 320 ps.
 - Flat timing: hold -9.8 ps at FF on two occupancy input registers and -6.0 ps at
-  SS on the same scan-in path.
+  SS on the same scan-in path. The check took its port budgets from the mean
+  clock arrival of every register, the slices' included, where sign-off takes
+  the top's registers only; it now leaves the slices' registers out, and has
+  not yet run on a final top.
 - The credit-cap revision has no routed database: its incremental route stopped
-  twice on DRT-1231 at untouched scan-enable pins beside the patch, so neither of
-  its sign-off configurations has run.
+  on DRT-1231 at the same untouched scan-enable pin in three runs, the last on
+  the rebuilt slice of the release run, whose retry (the wires of 34 nets round
+  the pin taken out) had not reached the failing pass when the run was stopped;
+  neither of its sign-off configurations has run.
 
 Some mutants survive that the pins do not show: at the top the node's busy
 window, the register block's busy flag after a refused access and one saturated
@@ -104,8 +122,7 @@ iteration-1 hold. A second draw of mutants on the credit-cap revision (seed 2)
 scored 26 of 30, at the bar, with survivors in the ingress class updates. The
 top's region clock buffers share their nets' names, which made the top's SPEF
 ambiguous (STA-1652); the ECO step renames them, and the clock scripts should
-name them apart at the next rebuild. The slice's supply links extended no strap
-on the new floorplan and can go at the next rebuild. Figures on SRAM paths and
+name them apart at the next rebuild. Figures on SRAM paths and
 power rest on the SRAMs' typical-only views and are estimates.
 
 ## Tools
@@ -136,14 +153,16 @@ layout runs kept the machine's load at 12 to 16 on its 15 cores.
 
 | target | result |
 |---|---|
-| `make slice-synth`, `slice-floorplan`, `slice-place`, `slice-cts`, `slice-grt`, `slice-route`, `slice-final` | slice databases, netlist, SPEF and GDS in `build/sch_slice/`; the final stage links stacked SRAMs' straps, fills the spare-cell reserve and ends with a setup ECO |
+| `make slice-synth`, `slice-floorplan`, `slice-place`, `slice-cts`, `slice-grt`, `slice-route`, `slice-final` | slice databases, netlist, SPEF and GDS in `build/sch_slice/`; the final stage fills the spare-cell reserve, checks that every SRAM's grid reaches the core grid (`make reserve-fill-broken` shows it failing) and ends with a setup ECO |
 | `make slice-views` | slice LEF and Liberty per corner, one session a corner, from its furthest stage, in `build/sch_slice/views/` |
 | `make slice-rc-correlation` | placement wire estimates against extraction on the routed slice, signal and clock nets |
 | `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | top databases, netlist, SPEF and GDS with the slices merged, in `build/lucuma_sch/`; each first brings the slice up to date and reads the routed slice's views |
-| `make top-eco` | the top's post-route ECO (slew and load repair, hold buffers placed among locked cells and routed incrementally), with its final report and GDS in `build/lucuma_sch/results/asap7/lucuma_sch/eco/`, which sign-off reads |
+| `make top-eco` | the top's post-route ECO in two rounds: slew, load and hold repair, then from the first round's extraction the pins over a limit at any corner and hold with a 12 ps margin; cells placed among locked cells and routed incrementally; final report and GDS in `build/lucuma_sch/results/asap7/lucuma_sch/eco2/`, which sign-off reads |
+| `make slice-eco`, `top-ecorev` | the credit-cap revision: the patched `sch_sweep` on the routed slice, routed incrementally; and the base top's layout with the ECO slice's views and GDS |
+| `make handoff` | for each level and revision, GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode in `build/handoff/CONFIG/` |
 | `make slice-clocks-final`, `top-clocks` | clock insertion delay and skew at SS and FF |
 | `make scan-flush`, `reset-x`, `flat-timing`, `ir-drop`, `check-final` (`LEVEL=sch_slice` or `lucuma_sch`) | the project's own checks; each has a `-broken` twin that must fail |
-| `make signoff` | both levels to GDS, `signoff run --record` on each configuration and every own check, with a table of verdicts (hours; outside CI) |
+| `make signoff` | both levels and both revisions to GDS, `signoff run --record` on each configuration and every own check, side by side in their order with pinned thread counts, and a table of verdicts (about five hours on this machine; outside CI) |
 | `make eco-rtl`, `eco-gates` | the credit-cap revision's RTL (the frozen RTL with `eco/sch_sweep.patch`) in `build/eco/rtl`, and its added cells against the limit of 100 |
 | `make unit-bench` | the ring bridge's unit bench |
 
