@@ -151,6 +151,73 @@ namespace, and the constraints then stopped (``invalid command name
 "parse_key_args"``); the flat timing check failed on it, as a check that can't
 run must, and the rename now stays inside the namespace.
 
+Both versions ran on the rebuilt slice and the top after its first ECO round
+(its extracted netlist and SPEF; not the final top), at commit 638fe31 for the
+new one and a6905f9 for the old, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - setup WNS
+     - hold WNS
+     - clock balance
+     - verdict
+   * - func, SS (new)
+     - +51.2
+     - +14.3
+     - +44.3
+     - PASS
+   * - func, FF (new)
+     - +302.2
+     - +3.2
+     - +19.6
+     - PASS
+   * - shift, SS (new)
+     - +881.7
+     - +14.3
+     - +45.1
+     - PASS
+   * - shift, FF (new)
+     - +1037.1
+     - +0.5
+     - +21.9
+     - PASS
+   * - func, FF (old: every register in the mean)
+     - +274.5
+     - +5.6
+     - +19.6
+     - PASS
+
+The new version sets the port budgets of ``clk`` against
+``u_xbar_out.xbar_cfg[170]`` and those of ``ring_clk`` against
+``u_ring_node.accepting``, top registers both. On this layout the old mean
+read the input paths 2.4 ps easier for hold; the change follows sign-off's
+definition, and neither version misses here. The -9.8 ps of the pending row
+came from the old top at 1b2c0e2, which no longer exists, so which part of it
+the mean caused is not known.
+
+Informative sign-off checks on the first round's layout
+-------------------------------------------------------
+
+To see early what the second round must mend, ``signoff run --only
+slack,electrical,clocks,power,ir`` ran on a scratch copy of the top's
+configuration whose database is the first round's (``eco/``), at 3 threads
+beside the build. It is no sign-off: the configuration is not the project's and
+the layout is not the final one.
+
+::
+
+    FAIL  electrical   7 of 13 items passed
+            fail capacitance/func/FF: 4 pins over; worst _14173_/Y 51.2 fF (at most 46.08), _14494_/Y 50.36 fF (at most 46.08)
+    PASS  slack        36 of 36 items passed
+    PASS  power        4 of 4 items passed
+    PASS  clocks       16 of 16 items passed
+
+The four pins are the ones that the second round's limit repair resized
+(``_14173_``, ``_14494_``, ``_14495_``, ``_14169_``, AND3x1 to AND3x2); no slew
+pin was over a limit at sign-off.
+
 Credit-cap revision
 -------------------
 

@@ -87,9 +87,11 @@ Open, each in `signoff/pending` with the figures of the last run that judged it:
   when the session's work was landed. An informative `signoff run --only
   slack,electrical,clocks,power,ir` on the first round's layout, from a scratch
   copy of the configuration that points at that round (no sign-off), passed
-  slack (36 of 36 items) and failed electrical on four capacitance pins, worst
-  51.2 fF against 46.08 fF: the four AND3x1 spine drivers that the second round
-  resizes to AND3x2 (`runs/release_1_0.rst`).
+  slack (36 of 36 items), clocks (16 of 16) and power, and failed electrical on
+  four capacitance pins, worst 51.2 fF against 46.08 fF: the four AND3x1 spine
+  drivers that the second round resizes to AND3x2. Flat timing on that layout
+  passed in both modes at both corners (hold +3.2 ps at FF in func)
+  (`runs/release_1_0.rst`).
 - IR drop at the top: 3.43 % and 3.45 % against 1.5 %. Sign-off now gives each
   slice its own run's power, 69.0 mW, of which 60.6 mW is the SRAMs' library
   power; the closure pass's run gave the slices none. With the specification's
@@ -105,7 +107,7 @@ Open, each in `signoff/pending` with the figures of the last run that judged it:
 - Flat timing: hold -9.8 ps at FF on two occupancy input registers and -6.0 ps at
   SS on the same scan-in path. The check took its port budgets from the mean
   clock arrival of every register, the slices' included, where sign-off takes
-  the top's registers only; it now leaves the slices' registers out, and has
+  the top's registers only; it now leaves the slices' registers out. It has
   not yet run on a final top.
 - The credit-cap revision has no routed database: its incremental route stopped
   on DRT-1231 at the same untouched scan-enable pin in three runs, the last on
