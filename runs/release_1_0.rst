@@ -213,6 +213,14 @@ the layout is not the final one.
     PASS  slack        36 of 36 items passed
     PASS  power        4 of 4 items passed
     PASS  clocks       16 of 16 items passed
+    PASS  ir           2 of 2 items passed
+    SIGNOFF FAIL lucuma_sch_eco1 (not signed off): 4 passed; failed: electrical; not run: ...
+
+Its figures: setup +123.8 ps at SS; hold +17.9 ps at SS and +10.5 ps at FF;
+port register skew 51.9 ps (bar 62.5 ps) and clock slew 25.5 ps (bar 60 ps);
+power 204.3 mW at TT with each slice at 32.4 mW; static IR drop 0.87 %
+(6.1 mV, limit 1.5 %) on the 5.4 um grid, where the last whole run's 10.8 um
+grid read 3.43 % and 3.45 % with each slice at 69.0 mW.
 
 The four pins are the ones that the second round's limit repair resized
 (``_14173_``, ``_14494_``, ``_14495_``, ``_14169_``, AND3x1 to AND3x2); no slew

@@ -87,7 +87,9 @@ Open, each in `signoff/pending` with the figures of the last run that judged it:
   when the session's work was landed. An informative `signoff run --only
   slack,electrical,clocks,power,ir` on the first round's layout, from a scratch
   copy of the configuration that points at that round (no sign-off), passed
-  slack (36 of 36 items), clocks (16 of 16) and power, and failed electrical on
+  slack (36 of 36 items: setup +123.8 ps at SS, hold +10.5 ps at FF), clocks
+  (port skew 51.9 ps, clock slew 25.5 ps), power and IR drop (0.87 % on the new
+  grid with each slice at 32.4 mW), and failed electrical on
   four capacitance pins, worst 51.2 fF against 46.08 fF: the four AND3x1 spine
   drivers that the second round resizes to AND3x2. Flat timing on that layout
   passed in both modes at both corners (hold +3.2 ps at FF in func)
