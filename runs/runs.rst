@@ -405,3 +405,25 @@ violation count. A dash means the stage did not produce the figure.
      - -
      - -
      - ``eco_route_crash.rst``
+   * - informative ``signoff run --only slack,electrical,clocks,power,ir`` on the rebuilt top's first ECO round (scratch copy of the configuration, no sign-off): slack, clocks, power and IR (0.87 %) pass; electrical fails on 4 capacitance pins (51.2 fF)
+     - 638fe31
+     - top
+     - ECO round 1
+     - +123.8
+     - 0
+     - +10.5
+     - -
+     - -
+     - -
+     - ``release_1_0.rst``
+   * - flat timing on the rebuilt slice and the top's first ECO round, port budgets against the top's registers: all four sessions pass (old budgets: func FF hold +5.6 ps)
+     - 638fe31
+     - both
+     - ECO round 1
+     - +51.2
+     - 0
+     - +3.2
+     - -
+     - -
+     - -
+     - ``release_1_0.rst``
