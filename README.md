@@ -94,7 +94,8 @@ Open, each in `signoff/pending` with the figures of the last run that judged it:
   drivers that the second round resizes to AND3x2. Flat timing on that layout
   passed in both modes at both corners (hold +3.2 ps at FF in func)
   (`runs/release_1_0.rst`).
-- IR drop at the top: 3.43 % and 3.45 % against 1.5 %. Sign-off now gives each
+- IR drop at the top (whole run at 1b2c0e2, 10.8 um grid): 3.43 % and 3.45 %
+  against 1.5 %. Sign-off now gives each
   slice its own run's power, 69.0 mW, of which 60.6 mW is the SRAMs' library
   power; the closure pass's run gave the slices none. With the specification's
   1.5 mW per SRAM a slice draws 32.4 mW. The project's own check, with each
@@ -166,7 +167,7 @@ layout runs kept the machine's load at 12 to 16 on its 15 cores.
 | `make handoff` | for each level and revision, GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode in `build/handoff/CONFIG/` |
 | `make slice-clocks-final`, `top-clocks` | clock insertion delay and skew at SS and FF |
 | `make scan-flush`, `reset-x`, `flat-timing`, `ir-drop`, `check-final` (`LEVEL=sch_slice` or `lucuma_sch`) | the project's own checks; each has a `-broken` twin that must fail |
-| `make signoff` | both levels and both revisions to GDS, `signoff run --record` on each configuration and every own check, side by side in their order with pinned thread counts, and a table of verdicts (about five hours on this machine; outside CI) |
+| `make signoff` | both levels and both revisions to GDS, `signoff run --record` on each configuration and every own check, side by side in their order with pinned thread counts, and a table of verdicts (hours; outside CI) |
 | `make eco-rtl`, `eco-gates` | the credit-cap revision's RTL (the frozen RTL with `eco/sch_sweep.patch`) in `build/eco/rtl`, and its added cells against the limit of 100 |
 | `make unit-bench` | the ring bridge's unit bench |
 
