@@ -242,3 +242,10 @@ neighbourhood in the patched database holds the same cells as in the routed
 base, fill aside: no new or moved cell stands near it, and the base has no
 metal fill. The second attempt had not reached its third pass when the run was
 stopped. Both configurations of the revision therefore stay unjudged.
+
+Layout picture
+--------------
+
+``runs/lucuma_sch_route.png`` is the rebuilt top after detailed routing, before
+the ECO rounds (``make top-route-image`` on this run's ``6_final.odb``). The
+slice's pictures are unchanged, since the slice came out as at 4fb1b0b.

@@ -9,7 +9,7 @@ ports, sixteen SRAMs) under the top level `lucuma_sch`, which holds the
 nomination and grant spine, the egress credit counters, the slot timer and the
 register ring.
 
-![Top level after routing: six slices round the spine band](runs/lucuma_sch_route.png)
+![Top level rebuilt in the release run (393c1f2), after detailed routing: six slices round the spine band](runs/lucuma_sch_route.png)
 
 The specification is in `doc/interface.rst` (pins, registers, matching rules,
 resets), the implementation plan with its floorplan, budgets and clocking in
