@@ -349,20 +349,43 @@ append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args OR_SEED -or_seed 1
 
-if {[dict size $dirty] == 0} {
+# Every signal wire is taken out, the guides kept, where ECO_ROUTE_ALL is 1 or where taking out a
+# neighbourhood did not clear DRT-1231 (below). The router then routes the whole block again
+# from the guides of the base route and of this ECO; cells and the placement stay as they are.
+proc destroy_all_wires {block} {
+  set count 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  utl::report "ECO: wires of all $count routed signal nets taken out, guides kept"
+}
+set route_all [expr {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL) == 1}]
+if {$route_all} {
+  destroy_all_wires $block
+}
+
+if {[dict size $dirty] == 0 && !$route_all} {
   utl::report "ECO: no wires changed, detailed routing skipped"
 } else {
   # The router can stop well into its iterations on a pin without an access point (DRT-1231),
   # on a cell that the ECO did not touch. Taking out the wires of the pin's net alone let the
   # same pin stop the next route again, so every net of the cell and of its neighbours within
-  # a row loses its wires, and the route runs again.
+  # a row loses its wires, and the route runs again; if it stops once more, every wire goes.
   for {set attempt 1} {1} {incr attempt} {
     if {![catch {tee -variable route_log [list detailed_route {*}$route_args]} message]} {
       break
     }
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-    if {$message ne "DRT-1231" || $pins eq "" || $attempt == 3} {
+    if {$message ne "DRT-1231" || $pins eq "" || $route_all} {
       error $message
+    }
+    if {$attempt >= 2} {
+      set route_all 1
+      destroy_all_wires $block
+      continue
     }
     foreach {match pin} $pins {
       set split [string last / $pin]

@@ -40,8 +40,11 @@ $(SLICE_ECO_SYNTH_STAMP):
 	mkdir -p $(SLICE_STAMPS) && touch $@
 
 # The patch step legalizes the new cells and gives their nets guides. The routing step then
-# repairs nothing: it routes the nets without wires, refills and reports the slack on global
-# routes. The final report extracts the ECO database afresh.
+# repairs nothing: it routes the patch's nets, refills and reports the slack on global routes.
+# The final report extracts the ECO database afresh. Routing only the patch's 368 nets stopped
+# twice with DRT-1231 on the same untouched scan-enable pin in the third pass, about an hour in
+# (runs/eco_route_crash.rst), so the router takes out every signal wire and routes the whole
+# slice again from the base route's guides and the patch's: cells, clock tree and pins stay.
 $(SLICE_ECO_STAMP): | $(SLICE_ECO_SYNTH_STAMP)
 	rm -f $(SLICE_STAMPS)/eco-*
 	$(ORFS_SLICE) FLOW_VARIANT=eco run RUN_SCRIPT=$(SLICE_FLOW)/eco_patch.tcl RUN_LOG_NAME_STEM=7_1_eco_patch \
@@ -49,7 +52,7 @@ $(SLICE_ECO_STAMP): | $(SLICE_ECO_SYNTH_STAMP)
 	  ECO_NETLIST=$(SLICE_ECO_NETLIST) ECO_MODULE=sch_sweep ECO_OUTPUT=$(SLICE_ECO_RESULTS)/7_1_eco_patch.odb
 	$(ORFS_SLICE) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=7_2_eco_route \
 	  ECO_INPUT=$(SLICE_ECO_RESULTS)/7_1_eco_patch.odb ECO_SPEF=$(SLICE_RESULTS)/6_final.spef ECO_REPAIR= \
-	  ECO_OUTPUT=$(SLICE_ECO_RESULTS)/6_1_fill.odb
+	  ECO_ROUTE_ALL=1 ECO_OUTPUT=$(SLICE_ECO_RESULTS)/6_1_fill.odb
 	cp $(SLICE_RESULTS)/6_1_fill.sdc $(SLICE_RESULTS)/6_final.sdc $(SLICE_RESULTS)/scan_chains.txt $(SLICE_ECO_RESULTS)/
 	$(ORFS_SLICE) FLOW_VARIANT=eco do-6_report
 	$(ORFS_SLICE) FLOW_VARIANT=eco do-gds
