@@ -141,6 +141,60 @@ proc limit_violators {} {
   return [dict keys $pins]
 }
 
+# The Liberty's max_capacitance of each cell (its first output's), from the first corner's
+# libraries
+proc liberty_cap_limits {} {
+  set corner [lindex $::env(CORNERS) 0]
+  set limits [dict create]
+  foreach file $::env([string toupper $corner]_LIB_FILES) {
+    if {[string match *.gz $file]} {
+      set text [exec zcat $file]
+    } else {
+      set channel [open $file]
+      set text [read $channel]
+      close $channel
+    }
+    set cell ""
+    foreach {match name value} [regexp -all -inline \
+        {cell\s*\(\s*"?([^")\s]+)"?\s*\)|max_capacitance\s*:\s*([0-9.eE+-]+)} $text] {
+      if {$name ne ""} {
+        set cell $name
+      } elseif {$cell ne "" && ![dict exists $limits $cell]} {
+        dict set limits $cell $value
+      }
+    }
+  }
+  return $limits
+}
+
+# Driver pins within ECO_LIMIT_MARGIN percent of their own capacitance limit. A pin just under
+# its limit went over once its neighbours were rerouted (46.9 fF against 46.08 after the
+# second round), so the limits step resizes these as well. The design's limit is set to each
+# Liberty limit less the margin in turn, which keeps the tighter of the two, and a pin counts
+# only against its own cell's limit; the design's limit is then lifted again.
+proc near_limit_pins {margin} {
+  set limits [liberty_cap_limits]
+  set pins [dict create]
+  foreach limit [lsort -real -unique [dict values $limits]] {
+    set_max_capacitance [expr {$limit * (1.0 - $margin / 100.0)}] [current_design]
+    sta::redirect_string_begin
+    report_check_types -max_capacitance -violators -verbose
+    set text [sta::redirect_string_end]
+    foreach {match pin} [regexp -all -inline -line {^Pin (\S+) [\^v] \(corner} $text] {
+      set db_pin [sta::sta_to_db_pin [get_pins $pin]]
+      if {$db_pin eq "NULL"} {
+        continue
+      }
+      set master [[[$db_pin getInst] getMaster] getName]
+      if {[dict exists $limits $master] && [dict get $limits $master] == $limit} {
+        dict set pins $pin 1
+      }
+    }
+  }
+  set_max_capacitance 1e9 [current_design]
+  return [dict keys $pins]
+}
+
 # The next drive strength above the master's in its family (AND3x1 -> AND3x2), skipping the
 # cells that the flow may not use
 proc larger_master {master} {
@@ -208,6 +262,17 @@ proc buffer_halfway {load} {
 proc repair_limits {} {
   set pins [limit_violators]
   utl::report "ECO: [llength $pins] pins over a limit at some corner"
+  set margin [expr {[info exists ::env(ECO_LIMIT_MARGIN)] ? $::env(ECO_LIMIT_MARGIN) : 0}]
+  if {$margin > 0} {
+    set near {}
+    foreach pin [near_limit_pins $margin] {
+      if {$pin ni $pins} {
+        lappend near $pin
+      }
+    }
+    utl::report "ECO: [llength $near] more driver pins within $margin % of their capacitance limit"
+    lappend pins {*}$near
+  }
   foreach pin $pins {
     set db_pin [sta::sta_to_db_pin [get_pins $pin]]
     if {![$db_pin isOutputSignal]} {
