@@ -181,7 +181,12 @@ proc near_limit_pins {margin} {
     report_check_types -max_capacitance -violators -verbose
     set text [sta::redirect_string_end]
     foreach {match pin} [regexp -all -inline -line {^Pin (\S+) [\^v] \(corner} $text] {
-      set db_pin [sta::sta_to_db_pin [get_pins $pin]]
+      # a port has no cell of its own
+      set sta_pin [get_pins -quiet $pin]
+      if {$sta_pin eq ""} {
+        continue
+      }
+      set db_pin [sta::sta_to_db_pin $sta_pin]
       if {$db_pin eq "NULL"} {
         continue
       }
