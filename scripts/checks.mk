@@ -51,12 +51,14 @@ flat_session = SIGNOFF_MODE=$(word 1,$(subst -, ,$(1))) FLAT_CORNER=$(word 2,$(s
   sta -no_init -no_splash -threads $(FLAT_THREADS) -exit $(CURDIR)/scripts/flat_timing.tcl \
   > $(FLAT_RESULTS)/$(1).log 2>&1
 
-# The four sessions run side by side, one thread each by default, and the table is read from
-# the rows that they write. A session that stops writes no row, and the run fails.
+# The four sessions run side by side (FLAT_JOBS at a time), one thread each by default, and the
+# table is read from the rows that they write. A session that stops writes no row, and the run
+# fails.
+FLAT_JOBS ?= 4
 flat-timing: $(FLAT_INPUTS)
 	mkdir -p $(FLAT_RESULTS)
 	rm -f $(FLAT_RESULTS)/*.row
-	-$(MAKE) --no-print-directory -j 4 $(addprefix flat-session-,$(FLAT_SESSIONS))
+	-$(MAKE) --no-print-directory -j $(FLAT_JOBS) $(addprefix flat-session-,$(FLAT_SESSIONS))
 	@echo "Flat timing at the $(FLAT_STAGE) stage$(if $(filter final,$(FLAT_STAGE)),, with estimated parasitics$(if $(filter place,$(FLAT_STAGE)), and ideal clocks)), in ps"
 	@echo "| mode  | corner | setup WNS | setup TNS | count | hold WNS | hold TNS | count | balance | verdict"
 	@cat $(FLAT_RESULTS)/*.row 2>/dev/null || true

@@ -73,6 +73,12 @@ $(foreach config,$(SIGNOFF_CONFIGS),$(eval signoff_command_signoff-$(call config
 $(foreach check,$(SIGNOFF_CHECKS),$(eval signoff_command_$(check) = $(if $(filter $(slice_checks),$(check)),$(SIGNOFF_SIDE)) \
   $(SIGNOFF_MAKE) $(subst @, LEVEL=,$(check))))
 
+# Memory: the flat timing sessions hold both levels' netlists and parasitics, and four of them
+# beside the slice's ECO route and the top's sign-off ran the machine out of memory, which
+# killed the route. In make signoff they run two at a time.
+SIGNOFF_FLAT_JOBS ?= 2
+signoff_command_flat-timing += FLAT_JOBS=$(SIGNOFF_FLAT_JOBS)
+
 # One step: its output goes to KEY.log and its exit status to KEY.status. A step whose build
 # failed does not run and fails too, so that no step rebuilds what another builds beside it; a
 # step that only has to come after another runs whatever that one's verdict. The line itself always ends well, so that every later step still runs.
