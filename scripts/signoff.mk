@@ -132,3 +132,15 @@ signoff-summary:
 	  echo "make signoff: FAIL, `echo $$missed | wc -w` of $$count steps did not pass:$$missed"; exit 1; \
 	fi; \
 	echo "make signoff: PASS, all $$count steps passed"
+
+# Release: each configuration's sign-off again under the release bars, which compare its
+# figures with those that make signoff recorded in runs/signoff.csv; nothing may be open. The
+# four runs go side by side, each in a folder of its own.
+RELEASE_CORES ?= 3
+RELEASE_KEYS = $(foreach config,$(SIGNOFF_CONFIGS),release-$(call config_name,$(config)))
+.PHONY: release $(RELEASE_KEYS)
+release:
+	$(MAKE) --no-print-directory -k -j $(words $(RELEASE_KEYS)) $(RELEASE_KEYS)
+
+$(RELEASE_KEYS): release-%:
+	signoff run --release signoff/$*.toml --out $(SIGNOFF_OUT)/$*-release -j $(RELEASE_CORES)
