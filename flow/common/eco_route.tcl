@@ -167,7 +167,8 @@ proc liberty_cap_limits {} {
   return $limits
 }
 
-# Driver pins within ECO_LIMIT_MARGIN percent of their own capacitance limit. A pin just under
+# Driver pins within ECO_LIMIT_MARGIN percent (5 unless set) of their own capacitance limit,
+# whenever a round repairs limits. A pin just under
 # its limit went over once its neighbours were rerouted (46.9 fF against 46.08 after the
 # second round), so the limits step resizes these as well. The design's limit is set to each
 # Liberty limit less the margin in turn, which keeps the tighter of the two, and a pin counts
@@ -267,7 +268,7 @@ proc buffer_halfway {load} {
 proc repair_limits {} {
   set pins [limit_violators]
   utl::report "ECO: [llength $pins] pins over a limit at some corner"
-  set margin [expr {[info exists ::env(ECO_LIMIT_MARGIN)] ? $::env(ECO_LIMIT_MARGIN) : 0}]
+  set margin [expr {[info exists ::env(ECO_LIMIT_MARGIN)] ? $::env(ECO_LIMIT_MARGIN) : 5}]
   if {$margin > 0} {
     set near {}
     foreach pin [near_limit_pins $margin] {

@@ -151,18 +151,16 @@ $(TOP_FINAL_STAMP): | $(TOP_ROUTE_STAMP)
 # repairs slew, load and hold on the routed database with its extracted parasitics; the nets
 # that it changes are timed on their global routes, which read one scan path 16 ps longer than
 # extraction did. The second round starts from the first one's extraction: each pin still over
-# a capacitance or slew limit at any corner or within 5 % of its capacitance limit, and hold
-# with a margin. Each round places its cells
+# a capacitance or slew limit at any corner, and hold with a margin. Each round places its cells
 # among locked ones and routes incrementally; the final report and GDS are those of eco2.
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/lucuma_sch/eco
 TOP_ECO2_RESULTS = $(TOP_WORK)/results/asap7/lucuma_sch/eco2
 ECO_HOLD_MARGIN = 10
 ECO2_HOLD_MARGIN = 12
 ECO_LIMIT_BUFFER = BUFx4_ASAP7_75t_L
-ECO2_LIMIT_MARGIN = 5
 TOP_ECO_HASH := $(call content_hash,$(TOP_COMMON) $(CURDIR)/flow/common/eco_route.tcl $(CURDIR)/flow/common/slack.tcl \
   $(TOP_FLOW)/final_report.tcl $(TOP_FLOW)/final_timing.tcl $(SLICE_VIEW_FILES) $(wildcard $(SLICE_RESULTS)/6_final.gds) \
-  $(wildcard $(TOP_STAMPS)/final-*),$(ECO_HOLD_MARGIN) $(ECO2_HOLD_MARGIN) $(ECO_LIMIT_BUFFER) $(ECO2_LIMIT_MARGIN))
+  $(wildcard $(TOP_STAMPS)/final-*),$(ECO_HOLD_MARGIN) $(ECO2_HOLD_MARGIN) $(ECO_LIMIT_BUFFER))
 TOP_ECO_STAMP = $(TOP_STAMPS)/eco-$(TOP_ECO_HASH)
 .PHONY: top-eco top-stamp-eco top-eco2
 
@@ -171,11 +169,10 @@ top-eco: top-final
 
 top-stamp-eco: $(TOP_ECO_STAMP)
 
-# $(1) round's variant, $(2) input folder, $(3) repairs, $(4) hold margin, $(5) capacitance margin
+# $(1) round's variant, $(2) input folder, $(3) repairs, $(4) hold margin
 top_eco_round = $(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=7_1_eco_route \
 	  FLOW_VARIANT=$(1) ECO_INPUT=$(2)/6_final.odb ECO_SPEF=$(2)/6_final.spef ECO_SDC=$(TOP_SDC) \
 	  ECO_OUTPUT=$(TOP_WORK)/results/asap7/lucuma_sch/$(1)/6_1_fill.odb ECO_REPAIR="$(3)" ECO_HOLD_MARGIN=$(4) \
-	  ECO_LIMIT_MARGIN=$(or $(5),0) \
 	  ECO_LIMIT_BUFFER=$(ECO_LIMIT_BUFFER) && \
 	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/scan_chains.txt \
 	  $(TOP_WORK)/results/asap7/lucuma_sch/$(1)/ && \
@@ -189,7 +186,7 @@ $(TOP_ECO_STAMP):
 	mkdir -p $(TOP_STAMPS) && touch $@
 
 top-eco2:
-	$(call top_eco_round,eco2,$(TOP_ECO_RESULTS),limits hold,$(ECO2_HOLD_MARGIN),$(ECO2_LIMIT_MARGIN))
+	$(call top_eco_round,eco2,$(TOP_ECO_RESULTS),limits hold,$(ECO2_HOLD_MARGIN))
 	$(ORFS_TOP) FLOW_VARIANT=eco2 do-gds
 	$(ORFS_TOP) FLOW_VARIANT=eco2 run RUN_SCRIPT=$(CURDIR)/flow/common/cell_report.tcl \
 	  RUN_LOG_NAME_STEM=7_2_cell_report REPORT_ODB=6_final.odb
