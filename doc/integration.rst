@@ -9,8 +9,10 @@ leaves and the egress credit returns enter on the east edge, and the register
 ring and scan use the north edge. The south edge has no pins. The port budgets
 assume that the west edge faces the ingress block and that the crossbar
 configuration crosses the die to the fabric datapath. The block is not signed
-off yet (the README lists what is open). Each figure below names the run or
-report that gave it, and one that no run has given yet is marked open.
+off at both levels in its base revision (release run, commits 393c1f2 for
+the slice and 5b4945c for the top; the README lists what is open). Each figure
+below names the run or report that gave it, and one that no run has given yet
+is marked open.
 
 Outline and layers
 ------------------
@@ -19,12 +21,12 @@ Outline and layers
    :header: item, figure, source
    :widths: 22, 46, 32
 
-   die, "475.20 x 237.60 um (112,908 um2), twice as wide as tall", "sign-off of the top, 1b2c0e2 (``runs/signoff.csv``)"
-   slice outline, 149.42 x 88.02 um, "sign-off of the slice, 4fb1b0b"
+   die, "475.20 x 237.60 um (112,908 um2), twice as wide as tall", "sign-off of the top, 5b4945c (``runs/signoff.csv``)"
+   slice outline, 149.42 x 88.02 um, "sign-off of the slice, 393c1f2"
    lower row, "``u_slice_0`` to ``u_slice_2`` west to east (ports 0 to 23), R0, at y = 12.15 um", "``flow/lucuma_sch/macros.tcl``, plan (Floorplan)"
    upper row, "``u_slice_3`` to ``u_slice_5`` west to east (ports 24 to 47), MX, at y = 137.43 um", same
    spine band, "37.26 um, from y = 100.17 to 137.43 um", "plan (Floorplan), ``make check-final``"
-   "margins, strips, channels", "12.15 um north and south, 7.34 um west, 7.40 um east, 6.10 um between slices", "plan (Floorplan), ``make check-final`` on 1b2c0e2"
+   "margins, strips, channels", "12.15 um north and south, 7.34 um west, 7.40 um east, 6.10 um between slices", "plan (Floorplan), ``make check-final`` on the final top, 5b4945c"
 
 The top routes signals on M2 to M7 and the slices on M2 to M6, so top nets cross
 the slices only on M7. M8 carries no signals. The table follows the two
@@ -126,19 +128,18 @@ for each SRAM.
 
    slice standard cells, 8.4 mW, "slice power run, 69.0 mW less 60.6 mW of SRAM library power (4fb1b0b)"
    "slice, as the top's sign-off draws it", "32.4 mW (8.4 mW and 16 x 1.5 mW)", "``signoff/lucuma_sch.toml``, power table"
-   whole block with slices at 69.0 mW, 423.8 mW, "sign-off of the top, 1b2c0e2 (``runs/signoff.csv``)"
+   "whole block, slices at 32.4 mW", 204.3 mW at TT, "sign-off of the top, 5b4945c (``runs/signoff.csv``)"
 
 .. csv-table::
    :header: static IR drop, "VDD, VSS", source
    :widths: 46, 20, 34
 
-   "slice, sign-off", "0.72 %, worse rail", "``runs/slice_rebuild.rst`` (4fb1b0b)"
+   "slice, sign-off", "0.72 %, worse rail", "release run, 393c1f2 (``runs/release_1_0.rst``)"
    "slice, own check", "0.24 %, 0.29 %", same
-   "top, sign-off, slices at 69.0 mW, 10.8 um grid", "3.43 %, 3.45 %", "``signoff/pending`` (1b2c0e2)"
-   "top, own check, slices at 32.4 mW, 10.8 um grid", "1.70 %, 1.90 %", "README (1b2c0e2)"
-   "both levels, own check, 10.8 um grid", "1.95 %, 2.19 %", same
-   "top, own check, 5.4 um grid, floorplan database", "0.92 %, open", "note in ``flow/lucuma_sch/pdn.tcl``"
-   "top, sign-off, slices at 32.4 mW, 5.4 um grid, routed", "open, open",
+   "top, sign-off, slices at 32.4 mW, 5.4 um grid", "0.85 %, 0.87 %", "release run, 5b4945c"
+   "top, own check at the slices' pins, 5.4 um grid", "0.93 %, 1.06 %", same
+   "both levels, own check", "1.17 %, 1.34 %", same
+   "top, sign-off, slices at 69.0 mW, 10.8 um grid (earlier layout)", "3.43 %, 3.45 %", "1b2c0e2"
 
 Clocks
 ------
@@ -155,8 +156,8 @@ BUFx12 or a copy of its clock gate at its centre and a subtree under it. The
 slices' clock pins then join the tree, each through a BUFx8 and some BUFx4
 stages, so that the slice's registers meet the mean of the top's. Every tree
 cell is an LVT buffer, so both sides of the slice boundary scale alike across
-corners. The table holds today's figures, from tops built before the present
-power grid and the second ECO round. The final runs will replace them.
+corners. The last three rows come from the final database of the release
+run; the others record earlier builds.
 
 .. csv-table::
    :header: figure, SS, FF, run
@@ -168,12 +169,15 @@ power grid and the second ECO round. The final runs will replace them.
    "top registers from ``clk``, min, mean, max", "570.6, open, 656.3 ps", open, "routed and after the ECO, 1b2c0e2, extracted"
    top register skew, 85.7 ps, 71.7 ps, same
    "slices' registers against the top's mean", -13.7 to +42.5 ps, -4.0 to +20.0 ps, same
-   "insertion delay and skew, final database", open, open,
+   "top registers from ``clk``, min, mean, max, final", "578.8, 616.4, 668.6 ps", "356.4, 385.9, 429.1 ps", "``make top-clocks`` on the final top (eco2), 8d73cf0, extracted"
+   "top register skew, final", 89.9 ps, 72.7 ps, same
+   "slices' registers against the top's mean, final", -22.6 to +33.7 ps, -11.3 to +14.3 ps, same
 
-All rows but the first are in ``runs/top_clock_tree.rst``. The first comes from
-the plan (Clock trees) at SS and from the slice's fast view at FF. Sign-off's
-clocks check of 1b2c0e2 read a port register skew of 49.0 ps against 62.5 ps and
-a clock slew of 24.1 ps against 60 ps.
+The rows of earlier builds are in ``runs/top_clock_tree.rst`` and the final
+ones in ``runs/release_1_0.rst``. The first comes from the plan (Clock trees) at
+SS and from the slice's fast view at FF. Sign-off's clocks check of the final
+top (5b4945c) reads a port register skew of 51.5 ps against 62.5 ps at SS and a
+clock slew of 25.6 ps against 60 ps.
 
 Resets
 ------
@@ -210,12 +214,12 @@ The block has 132 scan chains of one clock each, stitched by location and
 limited to 300 flops. Slice ``s`` uses ``scan_in`` and ``scan_out`` bits ``20s``
 to ``20s + 19``. Bits 120 to 130 carry the top's ``clk`` flops and bit 131 its
 ``ring_clk`` flops. The slices' chains hold 207 to 208 flops and the top's own
-12 chains 187 to 212 (``make check-final`` on the final levels of 4fb1b0b and
-1b2c0e2). The scan flops are SDFH cells, whose only output is inverted, so a
+12 chains 187 to 212 (``make check-final`` on the final levels of the release
+run, 393c1f2 and 5b4945c). The scan flops are SDFH cells, whose only output is inverted, so a
 chain inverts its data at every flop. The order of each chain is in
 ``scan_chains.txt`` beside the final database. Clock gates take ``scan_en`` as
 their test enable. ``make scan-flush`` passed through every chain on the final
-netlists of 4fb1b0b and 1b2c0e2 (README).
+netlists of the release run (README).
 
 Mode ``shift`` holds ``scan_en`` at 1 by case analysis and runs both clocks at
 100 MHz, with 40 % of the period each way on the scan pins. ``scan_en`` is not
@@ -243,10 +247,13 @@ Integration takes the revision from ``build/handoff/lucuma_sch-eco/``, with the
 base's floorplan and supply connections.
 
 The patch added 222 cells, removed 47 and moved none, against 300 added or
-moved, and passed equivalence and the frozen check before routing. Its route
-stopped on DRT-1231, so no routed database of the revision exists and neither
-sign-off configuration has run (``runs/ci_and_credit_cap.rst``). Every view of
-the revision is open.
+moved, and passed equivalence and the frozen check before routing. Routing
+only the patch's nets stopped on DRT-1231, so the slice's ECO route takes out
+every signal wire and routes the slice again from the guides, cells and pins
+staying where the base placed them; that route ended with 0 violations
+(``runs/release_1_0.rst``). The revision's sign-off figures are listed in the
+README once its runs have judged it; until then every view of the revision is
+open.
 
 Estimates from the SRAM models
 ------------------------------

@@ -48,6 +48,32 @@ What changed in the flow since the last whole runs
   the failing cell and of its neighbours within a row, and routes again, up to
   three times.
 
+How the run was resumed
+-----------------------
+
+The first session stopped the run while the top's second ECO round was routing.
+The next session did not start it again from an empty folder, which would have
+taken longer than the session: it ran the missing steps from the databases
+that the run had left, each through its own ``signoff-step-*`` target, with
+``make -o`` naming the steps already done, so that the verdicts and logs stand
+in ``build/signoff/steps`` as ``make signoff`` writes them. Three stamps were
+written by hand on the way, each where a later commit had changed a stage's
+inputs in a way that the stage does not use:
+
+- the top's ECO stamp, after round 2 was run again directly (``make
+  top-eco2``) with round 1's databases kept;
+- the slice's credit-cap ECO stamp, after the capacitance margin moved into the
+  ECO script, which that stage runs with no repairs;
+- the top's synthesis stamp, which an aborted rebuild had deleted: moving the
+  margin into ``flow/lucuma_sch/rules.mk`` first had changed the hash of every
+  top stage, since each includes that file, and a later ``make top-ecorev``
+  started the top again from synthesis. The rules went back to their text of
+  the release run (63ad5e9), every top stage's hash then matched its stamp
+  again, and the synthesis results had not yet been overwritten. The slice's
+  views, rewritten by that make from the same routed slice, came out byte for
+  byte as before (the hash of the top's synthesis, which reads them, is
+  unchanged).
+
 Slice (``sch_slice``)
 ---------------------
 
@@ -133,10 +159,90 @@ extraction 07:33.
      - 2 hold buffers; limits: 4 AND3x1 to AND3x2 and buffers on the slew
        pins; 23 cells added, 4 resized, 0 moved; 63 nets to reroute
 
-The second round was still in detailed routing when the run was stopped at
-about 08:15, to land the session's work: no sign-off run has judged the rebuilt
-top, and its own checks have not run on it. Its extracted figures after the
-first round (above) are the flow's own and are no sign-off figure.
+The second round was still in detailed routing when the session's work was
+landed at about 08:15 and the run was stopped. In the next session the run was
+resumed from the databases that it had left, one step at a time through the
+same ``signoff-step-*`` targets (``make -o`` on the steps already done), with
+the logs and verdicts in the same folder:
+
+- Round 2 as committed (``make top-eco2 TOP_CORES=10``, 08:35 to 10:12 UTC):
+  2 hold buffers, the four AND3x1 drivers to AND3x2, 23 cells added, 63 nets
+  rerouted with 0 violations; flow's final report setup +84.3 ps at SS, hold
+  +9.4 ps at FF.
+- Its whole sign-off (``signoff run --record``, commit 9f60711): SIGNOFF FAIL,
+  28 passed, failed electrical only: one more spine driver, ``_14167_/Y``
+  (AND3x1 into ``u_slice_1`` ``nom_in``), at 46.9 fF at SS and 46.97 fF at FF
+  against 46.08 fF. It had been under the limit on round 1's extraction, so
+  round 2 did not take it, and it went over once its neighbours' wires were
+  rerouted. Everything else passed: slack (setup +123.6 ps at SS, hold +11.9 ps
+  at FF), clocks (port skew 51.5 ps, clock slew 25.6 ps), IR drop (0.85 % and
+  0.87 %), power (204.3 mW), DRC, LVS, levels, mutants, coverage, gate
+  simulation.
+- The cause is fixed where it lies: the limits step of an ECO round now also
+  takes every driver pin within ``ECO_LIMIT_MARGIN`` percent of its own
+  Liberty limit (5 % for the top's round 2, commits 0e9087a and 8d73cf0;
+  the design's limit is lowered to each Liberty limit less the margin in turn,
+  and a pin counts only against its own cell's limit). Round 2 ran again from
+  round 1's databases (10:19 to 12:05 UTC, 10 threads): 4 pins over and 6 more
+  within 5 %, all AND3x1 spine drivers (``_14167_``, ``_14171_``, ``_14393_``,
+  ``_14395_``, ``_14399_``, ``_14123_`` besides the four), resized to AND3x2;
+  2 hold buffers; 23 cells added, 10 resized, 3 moved; 87 nets rerouted, 416,
+  228, 226, 1 and 0 violations over five passes (88 minutes, the first two
+  passes walking the whole die). Flow's final report: setup +84.3 ps at SS,
+  hold +18.0 ps at SS and +9.4 ps at FF; 0 slew and 0 capacitance misses on
+  the round's estimates.
+
+Its whole sign-off (``signoff run --record``, commit 5b4945c, 10 threads,
+12:04 to 13:28 UTC; DRC is most of it)::
+
+    PASS  electrical   13 of 13 items passed, 165 s
+    PASS  slack        36 of 36 items passed, 167 s
+    PASS  clocks       16 of 16 items passed, 944 s
+    PASS  routing      6 of 6 items passed, 1346 s
+    PASS  ir           2 of 2 items passed, 1596 s
+    PASS  drc          3 of 3 items passed, 4982 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS lucuma_sch: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off of the top)
+     - this run
+     - last whole run (1b2c0e2)
+   * - setup at SS; hold at SS and FF
+     - +123.6 ps; +18.0 ps, +11.9 ps
+     - +81.7 ps; -6.0 ps, +1.3 ps
+   * - port register skew, clock slew
+     - 51.5 ps, 25.6 ps
+     - 49.0 ps, 24.1 ps
+   * - worst load, worst slew
+     - 44.4 fF (limit 46.08), 289 ps (limit 320)
+     - 50.7 fF on 7 pins, 342 ps on 1 pin
+   * - static IR drop, power at TT
+     - 0.85 % and 0.87 %, 204.3 mW (slices at 32.4 mW)
+     - 3.43 % and 3.45 %, 423.8 mW (slices at 69.0 mW)
+   * - placed cells, SLVT share, wire
+     - 20,027, 4.5 %, 577,459 um
+     - -
+   * - DRC, router violations
+     - 0, 0
+     - 0, 0
+   * - mutants, coverage
+     - 29 of 30 and 17 of 20; 99.4 % and 99.3 %
+     - 29 and 17; 99.4 % and 99.3 %
+
+The clock report of the final database (``make top-clocks`` on eco2, with its
+SPEF) reads the top's registers from ``clk`` at 578.8, 616.4 and 668.6 ps (min,
+mean, max) at SS and 356.4, 385.9 and 429.1 ps at FF; the slices' registers,
+through the slice view's insertion delay, sit -22.6 to +33.7 ps from the top's
+mean at SS and -11.3 to +14.3 ps at FF.
+
+The top's own checks on this layout, at 5b4945c: scan flush through 132 chains
+of 187 to 212 flops (27,365 flops with the slices'), four-state reset, the
+floorplan and final checks (channels 6.10 um, band 37.26 um, Vt mix 4.5 % SLVT
+of 20,004 cells, 22,207 routed signal nets, none above M7), each with its broken
+case failing as it must.
 
 Flat timing
 -----------
@@ -197,6 +303,44 @@ definition, and neither version misses here. The -9.8 ps of the pending row
 came from the old top at 1b2c0e2, which no longer exists, so which part of it
 the mean caused is not known.
 
+On the final layouts (the slice of this run and the top after round 2 with the
+capacitance margin), at 5b4945c, two sessions at a time, ``make flat-timing``
+passed, as it had on round 2's first version (func FF hold +3.4 ps, shift FF
++2.2 ps there):
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - setup WNS
+     - hold WNS
+     - clock balance
+     - verdict
+   * - func, SS
+     - +51.2
+     - +14.0
+     - +44.6
+     - PASS
+   * - func, FF
+     - +302.2
+     - +3.4
+     - +19.8
+     - PASS
+   * - shift, SS
+     - +881.7
+     - +14.0
+     - +45.3
+     - PASS
+   * - shift, FF
+     - +1037.1
+     - +2.3
+     - +22.1
+     - PASS
+
+Its broken case (one slice clocked late) failed the clock balance, as it must.
+Flat hold at FF in func (+3.4 ps) reads 8.5 ps less than the top's sign-off,
+which sees each slice through its view (+11.9 ps); both are met.
+
 Informative sign-off checks on the first round's layout
 -------------------------------------------------------
 
@@ -236,12 +380,26 @@ pass on the same pin as in the earlier runs::
 
     [ERROR DRT-1231] Pin ingress\[2\].u_ingress/pair\[19\].backlog\[0\]$_SDFFE_PN0P_/SE does not have access point
 
-The ECO's new retry then took out the wires of 34 nets (every net of that flop
+The ECO's retry then took out the wires of 34 nets (every net of that flop
 and of the cells within a row of it) and started the route again. The flop's
 neighbourhood in the patched database holds the same cells as in the routed
 base, fill aside: no new or moved cell stands near it, and the base has no
-metal fill. The second attempt had not reached its third pass when the run was
-stopped. Both configurations of the revision therefore stay unjudged.
+metal fill. That second attempt did not fail on the router: the kernel killed
+it for want of memory at 08:04, with the top's ECO and sign-off beside it.
+
+In the next session the slice's ECO route was changed (commit 7c7c1ce): a third
+attempt takes out every signal wire and keeps the guides, and the credit-cap
+slice starts so (``ECO_ROUTE_ALL=1``), since routing only the patch's nets had
+stopped at the same pin in every run, about an hour in. The run at 6 threads
+was killed for want of memory once more at 10:07, when four flat timing
+sessions started beside it and the top's sign-off; flat timing now runs two
+sessions at a time in ``make signoff`` (22cb294). Run again at 8d73cf0 from
+10:41 UTC (6 threads), the route took 2 hours 22 minutes: pin access 13
+minutes, then 16,965, 2,463, 1,889, 33, 5, 2, 2 and 0 violations over its
+passes. Cells, clock tree and pins stay as the base placed them; the frozen
+check of the revision's sign-off judges that. Before extraction the route's
+own reading was setup +22.1 ps at SS and hold +6.2 ps at FF, as before routing.
+The revision's slice and top sign-off runs followed (see below).
 
 Layout picture
 --------------

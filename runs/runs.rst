@@ -427,3 +427,58 @@ violation count. A dash means the stage did not produce the figure.
      - -
      - -
      - ``release_1_0.rst``
+   * - top's ECO round 2 as first committed (4 AND3x1 to AND3x2, 2 hold buffers, 63 nets rerouted, 0 violations), whole sign-off: SIGNOFF FAIL, 28 passed, electrical alone on ``_14167_/Y`` at 46.97 fF against 46.08 fF
+     - 9f60711
+     - top
+     - ECO round 2
+     - +123.6
+     - 0
+     - +11.9
+     - -
+     - 0
+     - 2,634.9
+     - ``release_1_0.rst``
+   * - flat timing and the own IR check on that layout: flat passes all four sessions (func FF hold +3.4 ps); IR 0.93 % and 1.06 % at the slices' pins, 1.17 % and 1.34 % with the slice's own drop
+     - 9f60711
+     - both
+     - ECO round 2
+     - +51.2
+     - 0
+     - +3.4
+     - -
+     - -
+     - -
+     - ``release_1_0.rst``
+   * - top's ECO round 2 again with a 5 % capacitance margin (10 AND3x1 to AND3x2, 87 nets rerouted, 0 violations in 88 minutes), whole sign-off: SIGNOFF PASS, 29 passed (IR 0.87 %, port skew 51.5 ps, worst load 44.4 fF)
+     - 8d73cf0, run 5b4945c
+     - top
+     - final
+     - +123.6
+     - 0
+     - +11.9
+     - -
+     - 0
+     - 2,635.0
+     - ``release_1_0.rst``
+   * - own checks on the final top: scan flush (132 chains), four-state reset, floorplan and final checks, IR drop (0.93 % and 1.06 % at the slices' pins, 1.17 % and 1.34 % with the slice's), flat timing across both levels (func FF hold +3.4 ps, shift FF +2.3 ps), each broken case failing
+     - 5b4945c
+     - both
+     - final
+     - +51.2
+     - 0
+     - +2.3
+     - -
+     - -
+     - -
+     - ``release_1_0.rst``
+   * - credit-cap slice ECO routed with every signal wire taken out and the guides kept, after the incremental route's DRT-1231 and two runs killed for want of memory: 0 violations in 2 hours 22 minutes at 6 threads
+     - 8d73cf0
+     - slice
+     - ECO route
+     - +22.1 (before extraction)
+     - 0
+     - +6.2 (before extraction)
+     - -
+     - 0
+     - -
+     - ``release_1_0.rst``

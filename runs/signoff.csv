@@ -1,19 +1,19 @@
 name,figure,value
 lucuma_sch,bench_grants_per_port_slot,1
 lucuma_sch,bench_occ_to_xbar_cycles,16
-lucuma_sch,cell_area_um2,2614.95
+lucuma_sch,cell_area_um2,2634.96
 lucuma_sch,core_area_um2,112139
 lucuma_sch,die_area_um2,112908
 lucuma_sch,excepted_endpoints,216
 lucuma_sch,exceptions,7
-lucuma_sch,hold_slack_ns,-0.005972
+lucuma_sch,hold_slack_ns,0.011945
 lucuma_sch,max_delays_ns,1.25
 lucuma_sch,period_ns,1.25
-lucuma_sch,power_mw,423.759
-lucuma_sch,setup_slack_ns,0.081702
+lucuma_sch,power_mw,204.338
+lucuma_sch,setup_slack_ns,0.123575
 lucuma_sch,synth_cells,11955
 lucuma_sch,timed_endpoints,16126
-lucuma_sch,wire_length_um,575959
+lucuma_sch,wire_length_um,577459
 sch_slice,bench_grants_per_port_slot,1
 sch_slice,bench_occ_to_xbar_cycles,16
 sch_slice,cell_area_um2,5951.13

@@ -20,42 +20,46 @@ resets), the implementation plan with its floorplan, budgets and clocking in
 RTL freeze: commit 89324d3. Later RTL changes need a reason from a report, a
 review or a failing test.
 
-Release 1.0 is not made. Its run, one `make signoff` into an empty build
-folder (`runs/release_1_0.rst`), started at commit 393c1f2 and was stopped
-while the top's second post-route ECO round was routing: the slice was rebuilt
-from synthesis and its whole `signoff run --record` gave SIGNOFF PASS again,
-with every own check of the slice passing; the top was rebuilt from synthesis
-with the 5.4 um grid and its first ECO round routed with 0 violations, but no
-sign-off run has judged the rebuilt top; and the credit-cap revision's route
-stopped again on DRT-1231. The top's sign-off figures below therefore still
-come from its last whole run, at commit 1b2c0e2, on the layout before the new
-grid and the second ECO round. Each figure names the run and the commit of the
-files that ran it, and `runs/runs.rst` lists every run.
+Release 1.0 is not made yet: the base revision is signed off at both levels,
+and the credit-cap revision's layouts are being judged. The base revision's
+figures come from one `make signoff` into an empty build folder
+(`runs/release_1_0.rst`), started at commit 393c1f2 and resumed step by step
+in the next session from the databases that it had left: the slice was rebuilt
+from synthesis and gave SIGNOFF PASS (28 passed) at 393c1f2; the top was
+rebuilt from synthesis with the 5.4 um grid, its first post-route ECO round ran
+at 393c1f2 and its second round at 8d73cf0, and its whole `signoff run
+--record` gave SIGNOFF PASS (29 passed) at 5b4945c, no input of the layout
+having changed between those two commits; three stamps were written by hand
+on the way, each explained in the record ("How the run was resumed"). Every
+own check of both levels
+passed on those layouts, and each broken case failed as it must. Each figure
+names the run and the commit of the files that ran it, and `runs/runs.rst`
+lists every run.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
 | grants per port per slot (workload) | >= 1.0 | 1.0 | release run, whole `signoff run --record` of the slice, `+test=workload` | 393c1f2 |
 | update to crossbar, idle (cycles) | <= 20 | 16 | same run, `+test=latency` | 393c1f2 |
 | slice cells (synthesis) | 26,500 planned, 53,000 limit | 46,648 | release run, `make slice-final` | 393c1f2 |
-| top cells (synthesis) | 12,000 planned, 24,000 limit | 11,955 | `make top-final` | b82ce33 |
+| top cells (synthesis) | 12,000 planned, 24,000 limit | 11,955 | release run, `make top-final` | 393c1f2 |
 | slice utilization at first placement | 52 % | 52.3 % | release run, `make check-final LEVEL=sch_slice` | 393c1f2 |
-| die outline | slice 13,152 um2, top 112,908 um2, top 2:1 | 149.42 x 88.02 um, 475.20 x 237.60 um | whole `signoff run` of each level, goals (the slice's in the release run) | 393c1f2, 1b2c0e2 |
-| channels between slices | <= 12 um | 6.10 um | `make check-final LEVEL=lucuma_sch` | 1b2c0e2 |
+| die outline | slice 13,152 um2, top 112,908 um2, top 2:1 | 149.42 x 88.02 um, 475.20 x 237.60 um | release run, whole `signoff run --record` of each level, goals | 393c1f2, 5b4945c |
+| channels between slices | <= 12 um | 6.10 um | release run, `make check-final LEVEL=lucuma_sch` | 5b4945c |
 | slice setup and hold, routed | >= 0 at SS and FF | +10.5 ps, +13.3 ps | release run, whole `signoff run --record` of the slice, slack | 393c1f2 |
-| top setup and hold, routed | >= 0 at SS and FF | setup +81.7 ps at SS; hold -6.0 ps at SS on one scan-in endpoint (open), +1.3 ps at FF | whole `signoff run --record` of the top, slack | 1b2c0e2 |
-| top port register skew and clock slew | 62.5 ps, 60 ps | 49.0 ps, 24.1 ps (closure pass: 138 ps, 527 ps) | whole `signoff run --record` of the top, clocks | 1b2c0e2 |
-| flat timing across both levels | >= 0 | setup +51.2 ps, hold -9.8 ps at FF and -6.0 ps at SS in mode func (open), shift met | `make flat-timing` on both final levels | 1b2c0e2 |
-| SLVT share of cells | <= 35 % | 13.8 % slice, 4.6 % top | `make check-final` on both final levels (the slice's in the release run) | 393c1f2, 1b2c0e2 |
-| scan chain length | <= 300 flops | 207 to 208 (slice, 20 chains); 187 to 212 (top, 132 chains in all) | `make scan-flush` on both final netlists (the slice's in the release run) | 393c1f2, 1b2c0e2 |
+| top setup and hold, routed | >= 0 at SS and FF | setup +123.6 ps at SS; hold +18.0 ps at SS, +11.9 ps at FF | release run, whole `signoff run --record` of the top, slack | 5b4945c |
+| top port register skew and clock slew | 62.5 ps, 60 ps | 51.5 ps, 25.6 ps (closure pass: 138 ps, 527 ps) | release run, whole `signoff run --record` of the top, clocks | 5b4945c |
+| flat timing across both levels | >= 0 | setup +51.2 ps at SS, hold +3.4 ps at FF in mode func; shift: hold +2.2 ps at FF | release run, `make flat-timing` on both final levels | 5b4945c |
+| SLVT share of cells | <= 35 % | 13.8 % slice, 4.5 % top | release run, `make check-final` on both final levels | 393c1f2, 5b4945c |
+| scan chain length | <= 300 flops | 207 to 208 (slice, 20 chains); 187 to 212 (top, 132 chains in all) | release run, `make scan-flush` on both final netlists | 393c1f2, 5b4945c |
 | static IR drop, slice | 1.5 % | 0.72 % | release run, whole `signoff run --record` of the slice, ir | 393c1f2 |
-| static IR drop, top | 1.5 % | 3.43 % (VDD), 3.45 % (VSS) with each slice at its own run's 69.0 mW (open) | whole `signoff run --record` of the top, ir | 1b2c0e2 |
-| static IR drop, own check | 1.5 % a level, 3 % both | slice 0.24 % and 0.29 %; top 1.70 % and 1.90 % (open); both levels 1.95 % and 2.19 % | `make ir-drop` at both levels (the slice's in the release run) | 393c1f2, 1b2c0e2 |
+| static IR drop, top | 1.5 % | 0.85 % (VDD), 0.87 % (VSS), each slice at 32.4 mW | release run, whole `signoff run --record` of the top, ir | 5b4945c |
+| static IR drop, own check | 1.5 % a level, 3 % both | slice 0.24 % and 0.29 %; top 0.93 % and 1.06 %; both levels 1.17 % and 1.34 % | release run, `make ir-drop` at both levels | 393c1f2, 5b4945c |
 | coverage, slice | 90 % of lines and branches | 100 %, 100 % | release run, whole `signoff run --record` of the slice, coverage | 393c1f2 |
-| coverage, top | 90 % of lines and branches | 99.4 %, 99.3 % | whole `signoff run --record` of the top, coverage | 1b2c0e2 |
+| coverage, top | 90 % of lines and branches | 99.4 %, 99.3 % | release run, whole `signoff run --record` of the top, coverage | 5b4945c |
 | mutants, slice | 26 of 30 and 14 of 20 | 28 and 17 | release run, whole `signoff run --record` of the slice, mutants | 393c1f2 |
-| mutants, top | 26 of 30 and 14 of 20 | 29 and 17 | whole `signoff run --record` of the top, mutants | 1b2c0e2 |
+| mutants, top | 26 of 30 and 14 of 20 | 29 and 17 | release run, whole `signoff run --record` of the top, mutants | 5b4945c |
 | signoff, slice | SIGNOFF PASS | SIGNOFF PASS, 28 passed | release run, `signoff run --record` (`runs/signoff.csv`) | 393c1f2 |
-| signoff, top | SIGNOFF PASS | FAIL, 23 passed; open: ir (3.45 %), slack (one endpoint, -6.0 ps), electrical (8 pins); clocks, lvs and levels failed only on stale pending rows | `signoff run --record` (`runs/signoff.csv`) | 1b2c0e2 |
+| signoff, top | SIGNOFF PASS | SIGNOFF PASS, 29 passed | release run, `signoff run --record` (`runs/signoff.csv`) | 5b4945c |
 
 Closed: the specification (with the five cases of the second plan review,
 DR-11 to DR-15) and the credit-cap revision's rules, the model with both
@@ -63,60 +67,46 @@ revisions, the RTL of both levels, the testbench (eleven runs, twelve on the
 credit-cap revision) and a unit bench of the ring bridge, constraints for modes
 `func` and `shift`, the flow of both levels to GDS with scan stitching, clock
 trees and ECO stages, CI with mutants at both levels (21 minutes on a clean
-clone of c1b0d23), `make signoff` with its steps side by side, and the project's
-own checks. The slice is signed off: rebuilt from an empty build folder in the
-release run (commit 393c1f2), its whole run gave SIGNOFF PASS, and its own
-checks pass there (scan flush through 20 chains, four-state reset, floorplan,
-utilization, Vt mix, IR drop 0.24 % and 0.29 %, and the final stage's SRAM
-supply check), each broken case failing as it must. At the top the clock tree by region closed
-the port register skew (49.0 ps against 62.5 ps) and the clock slew (24.1 ps
-against 60 ps), the post-route ECO took hold from -34.9 ps to one endpoint at
--6.0 ps, and lvs, levels, DRC, routing, gate simulation, crossings, coverage and
-mutants pass; the top's own scan flush (132 chains), four-state reset and
-floorplan checks pass on its final netlist. The credit-cap revision's RTL passes
-its bench (the `credit_cap-eco` run fails on the base RTL, as it must), with
-100 % coverage and 28 and 17 of the mutants; its patch on the routed slice passed
-equivalence and the frozen check before routing (`make slice-eco`).
+clone of c1b0d23), `make signoff` with its steps side by side, `make release`,
+and the project's own checks. The base revision is signed off at both levels
+from the release run's layouts:
 
-Open, each in `signoff/pending` with the figures of the last run that judged it:
+- Slice: SIGNOFF PASS, 28 passed (393c1f2); its own checks pass (scan flush
+  through 20 chains, four-state reset, floorplan, utilization, Vt mix, IR drop
+  0.24 % and 0.29 %, and the final stage's SRAM supply check).
+- Top: SIGNOFF PASS, 29 passed (5b4945c): setup +123.6 ps at SS, hold +11.9 ps
+  at FF, port register skew 51.5 ps and clock slew 25.6 ps, worst load 44.4 fF
+  against 46.08 fF, IR drop 0.87 % on the 5.4 um grid with each slice at
+  32.4 mW, 204.3 mW at TT, DRC and routing clean, LVS, levels, gate simulation,
+  crossings, coverage and mutants. Its own scan flush (132 chains), four-state
+  reset, floorplan and IR checks pass, and flat timing across both levels
+  passes in both modes at both corners.
 
-- The rebuilt top is not judged. In the release run it was rebuilt from
-  synthesis with the 5.4 um grid (global route without overflow, detailed route
-  with 0 violations) and its first post-route ECO round added 500 cells and
-  rerouted 1,226 nets with 0 violations; the second round was still routing
-  when the session's work was landed. An informative `signoff run --only
-  slack,electrical,clocks,power,ir` on the first round's layout, from a scratch
-  copy of the configuration that points at that round (no sign-off), passed
-  slack (36 of 36 items: setup +123.8 ps at SS, hold +10.5 ps at FF), clocks
-  (port skew 51.9 ps, clock slew 25.5 ps), power and IR drop (0.87 % on the new
-  grid with each slice at 32.4 mW), and failed electrical on
-  four capacitance pins, worst 51.2 fF against 46.08 fF: the four AND3x1 spine
-  drivers that the second round resizes to AND3x2. Flat timing on that layout
-  passed in both modes at both corners (hold +3.2 ps at FF in func)
-  (`runs/release_1_0.rst`).
-- IR drop at the top (whole run at 1b2c0e2, 10.8 um grid): 3.43 % and 3.45 %
-  against 1.5 %. Sign-off now gives each
-  slice its own run's power, 69.0 mW, of which 60.6 mW is the SRAMs' library
-  power; the closure pass's run gave the slices none. With the specification's
-  1.5 mW per SRAM a slice draws 32.4 mW. The project's own check, with each
-  slice's current map and bumps of 16 um every 50 um, reads 1.70 % and 1.90 %
-  against the top's 1.5 % share (1.95 % and 2.19 % with the slice's drop, within
-  3 %).
-- Hold at the top: -6.0 ps at SS on one scan-in path into `xbar_cfg[76]`, which
-  the ECO saw on global-route estimates 16 ps better than extraction.
-- Slew and capacitance at the top: seven AND3x1 gates of the spine drive slice
-  `nom_in` pins across the band at up to 50.7 fF against 46.08 fF, and one pin
-  reaches 342 ps against 320 ps.
-- Flat timing: hold -9.8 ps at FF on two occupancy input registers and -6.0 ps at
-  SS on the same scan-in path. The check took its port budgets from the mean
-  clock arrival of every register, the slices' included, where sign-off takes
-  the top's registers only; it now leaves the slices' registers out. It has
-  not yet run on a final top.
-- The credit-cap revision has no routed database: its incremental route stopped
-  on DRT-1231 at the same untouched scan-enable pin in three runs, the last on
-  the rebuilt slice of the release run, whose retry (the wires of 34 nets round
-  the pin taken out) had not reached the failing pass when the run was stopped;
-  neither of its sign-off configurations has run.
+The second ECO round at the top had first left one spine driver at 46.9 fF
+against 46.08 fF (SIGNOFF FAIL on electrical alone, 28 passed): a pin just under
+its limit went over once its neighbours were rerouted. The round now also
+resizes every driver within 5 % of its own limit (`runs/release_1_0.rst`).
+
+Open:
+
+- Release 1.0 (`signoff run --release` on each configuration, through `make
+  release`) has not run on the base configurations' final records; a release
+  run of the slice was started and stopped to keep the machine's memory for the
+  routes, after its first checks had passed.
+- The credit-cap revision: its slice route now takes out every signal wire and
+  routes the slice again from the guides, since routing only the patch's nets
+  stopped on DRT-1231 at an untouched scan-enable pin in every earlier run. That
+  route finished with 0 violations (setup +22.1 ps at SS and hold +6.2 ps at FF
+  before extraction); the slice's and the top's sign-off runs of the revision
+  are the next steps, and no figure of them is in this README yet.
+- `make signoff` as one uninterrupted command from an empty build folder has
+  not been seen to end: the release run was resumed by hand across two
+  sessions, each step through its own target. Its memory plan is new: four
+  flat timing sessions beside the slice's ECO route and the top's sign-off ran
+  the machine out of memory and the kernel killed the route twice (they now run
+  two at a time), and the top's mutant proofs (up to 6 GB each) beside a route
+  left 4 GB free. Every stage hash of the top includes the top's whole rules
+  file, so an edit anywhere in it marks the top stale from synthesis on.
 
 Some mutants survive that the pins do not show: at the top the node's busy
 window, the register block's busy flag after a refused access and one saturated
@@ -162,12 +152,13 @@ layout runs kept the machine's load at 12 to 16 on its 15 cores.
 | `make slice-views` | slice LEF and Liberty per corner, one session a corner, from its furthest stage, in `build/sch_slice/views/` |
 | `make slice-rc-correlation` | placement wire estimates against extraction on the routed slice, signal and clock nets |
 | `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | top databases, netlist, SPEF and GDS with the slices merged, in `build/lucuma_sch/`; each first brings the slice up to date and reads the routed slice's views |
-| `make top-eco` | the top's post-route ECO in two rounds: slew, load and hold repair, then from the first round's extraction the pins over a limit at any corner and hold with a 12 ps margin; cells placed among locked cells and routed incrementally; final report and GDS in `build/lucuma_sch/results/asap7/lucuma_sch/eco2/`, which sign-off reads |
-| `make slice-eco`, `top-ecorev` | the credit-cap revision: the patched `sch_sweep` on the routed slice, routed incrementally; and the base top's layout with the ECO slice's views and GDS |
+| `make top-eco` | the top's post-route ECO in two rounds: slew, load and hold repair, then from the first round's extraction the pins over a limit at any corner or within 5 % of their capacitance limit, and hold with a 12 ps margin; cells placed among locked cells and routed incrementally; final report and GDS in `build/lucuma_sch/results/asap7/lucuma_sch/eco2/`, which sign-off reads |
+| `make slice-eco`, `top-ecorev` | the credit-cap revision: the patched `sch_sweep` on the routed slice, legalized among locked cells and routed again from the guides with every signal wire taken out; and the base top's layout with the ECO slice's views and GDS |
 | `make handoff` | for each level and revision, GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode in `build/handoff/CONFIG/` |
 | `make slice-clocks-final`, `top-clocks` | clock insertion delay and skew at SS and FF |
 | `make scan-flush`, `reset-x`, `flat-timing`, `ir-drop`, `check-final` (`LEVEL=sch_slice` or `lucuma_sch`) | the project's own checks; each has a `-broken` twin that must fail |
 | `make signoff` | both levels and both revisions to GDS, `signoff run --record` on each configuration and every own check, side by side in their order with pinned thread counts, and a table of verdicts (hours; outside CI) |
+| `make release` | `signoff run --release` on each configuration, side by side, against the figures that `make signoff` recorded |
 | `make eco-rtl`, `eco-gates` | the credit-cap revision's RTL (the frozen RTL with `eco/sch_sweep.patch`) in `build/eco/rtl`, and its added cells against the limit of 100 |
 | `make unit-bench` | the ring bridge's unit bench |
 
