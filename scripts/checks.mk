@@ -270,3 +270,22 @@ reset-x-broken:
 	grep -q '^case: ' $(RESET_BROKEN_LOG)
 	grep -q '^FAIL  $(RESET_BROKEN_OUTPUT_$(LEVEL)) ' $(RESET_BROKEN_LOG)
 	@echo "reset-x-broken: PASS, the reset taken off fails on $(LEVEL)"
+
+# The credit-cap revision's top is the base top's layout with the revision's slice views and
+# GDS, so its database must equal the base top's final database byte for byte. Sign-off's
+# frozen check refuses a start database that is the layout itself, so this check stands in for
+# it; its broken case compares against the first ECO round's database, which differs.
+ECOREV_ODB = $(TOP_WORK)/results/asap7/lucuma_sch/ecorev/6_final.odb
+ECOREV_BASE_ODB ?= $(TOP_WORK)/results/asap7/lucuma_sch/eco2/6_final.odb
+.PHONY: check-ecorev-layout check-ecorev-layout-broken
+check-ecorev-layout:
+	@for file in $(ECOREV_ODB) $(ECOREV_BASE_ODB); do \
+	  [ -f $$file ] || { echo "check-ecorev-layout: FAIL, $$file is missing"; exit 1; }; done
+	@cmp -s $(ECOREV_ODB) $(ECOREV_BASE_ODB) || \
+	  { echo "check-ecorev-layout: FAIL, $(ECOREV_ODB) differs from $(ECOREV_BASE_ODB)"; exit 1; }
+	@echo "check-ecorev-layout: PASS, the revision's top database equals $(ECOREV_BASE_ODB)"
+
+check-ecorev-layout-broken:
+	! $(MAKE) --no-print-directory check-ecorev-layout \
+	  ECOREV_BASE_ODB=$(TOP_WORK)/results/asap7/lucuma_sch/eco/6_final.odb
+	@echo "check-ecorev-layout-broken: PASS (the broken case fails)"

@@ -14,7 +14,8 @@ SIGNOFF_CONFIGS = signoff/sch_slice.toml signoff/lucuma_sch.toml $(ECO_CONFIGS)
 # comes first
 SIGNOFF_CHECKS = $(foreach check,scan-flush reset-x ir-drop check-final, \
   $(foreach level,sch_slice lucuma_sch,$(check)@$(level) $(check)-broken@$(level))) \
-  flat-timing flat-timing-broken check-floorplan check-floorplan-broken reserve-fill-broken
+  flat-timing flat-timing-broken check-floorplan check-floorplan-broken reserve-fill-broken \
+  $(if $(ECO_TARGETS),check-ecorev-layout check-ecorev-layout-broken)
 
 config_name = $(basename $(notdir $(1)))
 SIGNOFF_KEYS = $(SIGNOFF_BUILDS) $(foreach config,$(SIGNOFF_CONFIGS),signoff-$(call config_name,$(config))) \
@@ -55,6 +56,8 @@ signoff_after_signoff-sch_slice-eco = slice-eco
 signoff_after_signoff-lucuma_sch-eco = top-ecorev
 $(foreach check,$(slice_checks),$(eval signoff_after_$(check) = slice-final))
 $(foreach check,$(top_checks),$(eval signoff_after_$(check) = $(TOP_FINAL_TARGET)))
+signoff_after_check-ecorev-layout = top-ecorev
+signoff_after_check-ecorev-layout-broken = top-ecorev
 # The IR check takes a level's cell power from that level's sign-off run, and the top's adds
 # the slice's own drop.
 signoff_after_ir-drop@sch_slice += signoff-sch_slice

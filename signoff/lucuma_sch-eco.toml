@@ -9,10 +9,9 @@ synth = "build/lucuma_sch/results/asap7/lucuma_sch/base/1_2_yosys.v"
 odb = "build/lucuma_sch/results/asap7/lucuma_sch/ecorev/6_final.odb"
 gds = "build/lucuma_sch/results/asap7/lucuma_sch/ecorev/6_final.gds"
 
-# only the slice views change; the top keeps its cells, clock tree, pins and outline
-[frozen]
-start = "build/lucuma_sch/results/asap7/lucuma_sch/eco2/6_final.odb"
-keep = ["ports", "netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
+# Only the slice views and GDS change: the top's database is the base top's final database
+# byte for byte, which sign-off's frozen check refuses as a start ("frozen.start is the final
+# layout itself"). make check-ecorev-layout compares the two databases in its place.
 
 [[macro]]
 name = "fakeram7_64x28"
