@@ -399,7 +399,44 @@ minutes, then 16,965, 2,463, 1,889, 33, 5, 2, 2 and 0 violations over its
 passes. Cells, clock tree and pins stay as the base placed them; the frozen
 check of the revision's sign-off judges that. Before extraction the route's
 own reading was setup +22.1 ps at SS and hold +6.2 ps at FF, as before routing.
-The revision's slice and top sign-off runs followed (see below).
+
+The revision's slice sign-off (``signoff run --record
+signoff/sch_slice-eco.toml``, 6 threads, from 13:30 UTC at 5b4945c) passed the frozen check (7 of 7: ports, clock tree, pins, pin
+order, outline and placement as the base placed them, the removed sweep cells
+excepted), equivalence against the resynthesized patched RTL, electrical, LVS,
+routing, crossings, bench and coverage, and failed slack::
+
+    FAIL  slack        35 of 36 items passed, 390 s
+            fail setup/func/SS: -0.080996 ns (at least 0), ingress[2].u_ingress/u_credit/u_macro/rd_out[4] to ingress[5].u_ingress/pair[2].urgency$_SDFFE_PN0P_/D; 383 of 8828 endpoints miss, by 19.74 ns in all
+
+The flow's final report of the ECO slice agrees (setup -81.0 ps at SS, TNS
+-19,743 ps; hold +30.0 ps at SS and +13.1 ps at FF), against +13.7 ps at SS for
+the base slice. The worst path runs from the credit SRAM's read of
+``ingress[2]`` through the new gates of ``u_sweep`` (``eco1311`` to
+``eco1462``, most of them SLVT already, with an INVx1 of fanout 12 at 215 ps of
+slew on the way) into the urgency flops of ``ingress[5]``: the patch's logic
+sits on the slice's critical read path. Its timing before routing (+22.1 ps)
+came from global-route estimates of the patch's nets with the base's extraction
+elsewhere, and the whole slice was then routed again from the guides.
+
+A trial of the slice's own setup ECO (``flow/sch_slice/eco_setup.tcl``, LVT and
+RVT cells on the worst paths swapped to their SLVT twins, which needs no
+routing) on the routed ECO slice, written to a scratch database and not
+applied, took setup from -81.0 ps to -42.5, -16.9, -16.3, -14.2, -6.7 and
+-2.4 ps in six rounds (284, 139, 24, 6, 5 and 3 cells; 461 in all), and then
+had no cell left to swap on the failing paths. The miss stays in
+``signoff/pending`` with its figure. The next steps are a setup repair with
+sizing and buffering inside the ECO stage ahead of its route, or the swaps
+above with the few remaining picoseconds taken by sizing; whether the frozen
+check and the 300-cell goal accept swapped masters is not yet known.
+
+The revision's top (``make top-ecorev``) is the base top's final database, byte
+for byte, reported against the ECO slice's views and streamed with its GDS.
+Sign-off's frozen check stops on a start database that is the layout itself
+(``error run: frozen.start is the final layout itself``), so the configuration
+has no [frozen] table and ``make check-ecorev-layout`` compares the two
+databases instead (its broken case, against round 1's database, fails). The
+top's sign-off of the revision ran next.
 
 Layout picture
 --------------

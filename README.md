@@ -20,8 +20,9 @@ resets), the implementation plan with its floorplan, budgets and clocking in
 RTL freeze: commit 89324d3. Later RTL changes need a reason from a report, a
 review or a failing test.
 
-Release 1.0 is not made yet: the base revision is signed off at both levels,
-and the credit-cap revision's layouts are being judged. The base revision's
+Release 1.0 is not made: the base revision is signed off at both levels, but
+the credit-cap revision's routed slice misses setup by 81 ps at SS (open, in
+`signoff/pending`). The base revision's
 figures come from one `make signoff` into an empty build folder
 (`runs/release_1_0.rst`), started at commit 393c1f2 and resumed step by step
 in the next session from the databases that it had left: the slice was rebuilt
@@ -60,6 +61,11 @@ lists every run.
 | mutants, top | 26 of 30 and 14 of 20 | 29 and 17 | release run, whole `signoff run --record` of the top, mutants | 5b4945c |
 | signoff, slice | SIGNOFF PASS | SIGNOFF PASS, 28 passed | release run, `signoff run --record` (`runs/signoff.csv`) | 393c1f2 |
 | signoff, top | SIGNOFF PASS | SIGNOFF PASS, 29 passed | release run, `signoff run --record` (`runs/signoff.csv`) | 5b4945c |
+| credit-cap slice: cells added or moved | <= 300 | 222 added, 0 moved (47 removed) | `make slice-eco`, patch step | 8d73cf0 |
+| credit-cap slice: equivalence with the patched RTL | proved | PASS | `signoff run --record signoff/sch_slice-eco.toml`, equiv | 5b4945c |
+| credit-cap slice: setup and hold, routed | >= 0 at SS and FF | setup -81.0 ps at SS on 383 endpoints (open); hold met | same run, slack | 5b4945c |
+| signoff, credit-cap slice | SIGNOFF PASS | not passed: slack (open); see the run's record | same run | 5b4945c |
+| signoff, credit-cap top | SIGNOFF PASS | not yet judged (run in progress at the time of writing) | `signoff run --record signoff/lucuma_sch-eco.toml` | 7911149 |
 
 Closed: the specification (with the five cases of the second plan review,
 DR-11 to DR-15) and the credit-cap revision's rules, the model with both
@@ -89,16 +95,28 @@ resizes every driver within 5 % of its own limit (`runs/release_1_0.rst`).
 
 Open:
 
-- Release 1.0 (`signoff run --release` on each configuration, through `make
-  release`) has not run on the base configurations' final records; a release
-  run of the slice was started and stopped to keep the machine's memory for the
-  routes, after its first checks had passed.
-- The credit-cap revision: its slice route now takes out every signal wire and
-  routes the slice again from the guides, since routing only the patch's nets
-  stopped on DRT-1231 at an untouched scan-enable pin in every earlier run. That
-  route finished with 0 violations (setup +22.1 ps at SS and hold +6.2 ps at FF
-  before extraction); the slice's and the top's sign-off runs of the revision
-  are the next steps, and no figure of them is in this README yet.
+- The credit-cap revision's slice (`sch_slice-eco`): setup -81.0 ps at SS on
+  383 endpoints, the credit SRAM's read through the patch's new gates in
+  `u_sweep` into the ingress pair urgency flops. The patch was judged at
+  +22.1 ps before routing on global-route estimates; routing only its nets
+  stopped on DRT-1231 at an untouched scan-enable pin in every run, so the ECO
+  stage now routes the slice again from the guides with every signal wire taken
+  out (0 violations). Frozen, equivalence against the resynthesized patched RTL,
+  electrical, LVS, routing, bench and coverage pass in its sign-off run
+  (5b4945c). A trial of threshold-voltage swaps on the routed ECO slice reached
+  -2.4 ps with 461 cells and was not applied. This is one attempt at the
+  revision's closure, not three.
+- The credit-cap revision's top (`lucuma_sch-eco`): its database is the base
+  top's, byte for byte (`make check-ecorev-layout`); sign-off's frozen check
+  refuses a start that is the layout itself, so the configuration has no frozen
+  table. Its sign-off run against the ECO slice's views had not ended when this
+  README was written (`runs/release_1_0.rst`).
+- Release runs (`make release`, `signoff run --release` against the recorded
+  figures): none has ended. The slice's was started twice and stopped once to
+  keep memory for the routes, and the top's was stopped to give its cores to
+  the revision's runs.
+- Hand-off views (`make handoff`) exist for `sch_slice` and `lucuma_sch` of the
+  base revision; the revision's are not built.
 - `make signoff` as one uninterrupted command from an empty build folder has
   not been seen to end: the release run was resumed by hand across two
   sessions, each step through its own target. Its memory plan is new: four
