@@ -251,9 +251,11 @@ moved, and passed equivalence and the frozen check before routing. Routing
 only the patch's nets stopped on DRT-1231, so the slice's ECO route takes out
 every signal wire and routes the slice again from the guides, cells and pins
 staying where the base placed them; that route ended with 0 violations
-(``runs/release_1_0.rst``). The revision's sign-off figures are listed in the
-README once its runs have judged it; until then every view of the revision is
-open.
+(``runs/release_1_0.rst``). The routed ECO slice misses setup by 81.0 ps at SS
+on 383 endpoints, on the credit SRAM's read through the patch's gates into the
+ingress urgency flops, so the revision is not signed off and its views must
+not be taken for tape-out; the base revision's are. The revision's top is the
+base top's database byte for byte (``make check-ecorev-layout``).
 
 Estimates from the SRAM models
 ------------------------------
