@@ -404,7 +404,10 @@ The revision's slice sign-off (``signoff run --record
 signoff/sch_slice-eco.toml``, 6 threads, from 13:30 UTC at 5b4945c) passed the frozen check (7 of 7: ports, clock tree, pins, pin
 order, outline and placement as the base placed them, the removed sweep cells
 excepted), equivalence against the resynthesized patched RTL, electrical, LVS,
-routing, crossings, bench and coverage, and failed slack::
+routing, crossings, DRC, IR drop (0.72 %), power (69.0 mW), clocks, mutants
+(93.3 %, control 85 %), coverage (100 %) and its goals (222 cells added or moved
+against 300), and failed slack; its verdict was ``SIGNOFF FAIL sch_slice-eco
+(not signed off): 28 passed; failed: slack``::
 
     FAIL  slack        35 of 36 items passed, 390 s
             fail setup/func/SS: -0.080996 ns (at least 0), ingress[2].u_ingress/u_credit/u_macro/rd_out[4] to ingress[5].u_ingress/pair[2].urgency$_SDFFE_PN0P_/D; 383 of 8828 endpoints miss, by 19.74 ns in all

@@ -482,3 +482,25 @@ violation count. A dash means the stage did not produce the figure.
      - 0
      - -
      - ``release_1_0.rst``
+   * - credit-cap slice, whole sign-off: SIGNOFF FAIL, 28 passed, failed slack (383 endpoints; the SRAM read through the patch's gates); frozen 0 changes, 222 cells added against 300, equivalence, DRC and IR (0.72 %) pass
+     - 5b4945c
+     - slice
+     - credit-cap ECO
+     - -81.0
+     - -19,743
+     - +13.1
+     - -
+     - 0
+     - -
+     - ``release_1_0.rst``
+   * - trial of threshold-voltage swaps on the routed credit-cap slice (scratch database, not applied): 461 cells to SLVT in six rounds, setup -81.0 to -2.4 ps, then no cell left to swap
+     - 8e4ea36
+     - slice
+     - credit-cap ECO
+     - -2.4
+     - -13.0
+     - +5.8 (flow's reading)
+     - -
+     - -
+     - -
+     - ``release_1_0.rst``

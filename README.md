@@ -64,7 +64,7 @@ lists every run.
 | credit-cap slice: cells added or moved | <= 300 | 222 added, 0 moved (47 removed) | `make slice-eco`, patch step | 8d73cf0 |
 | credit-cap slice: equivalence with the patched RTL | proved | PASS | `signoff run --record signoff/sch_slice-eco.toml`, equiv | 5b4945c |
 | credit-cap slice: setup and hold, routed | >= 0 at SS and FF | setup -81.0 ps at SS on 383 endpoints (open); hold met | same run, slack | 5b4945c |
-| signoff, credit-cap slice | SIGNOFF PASS | not passed: slack (open); see the run's record | same run | 5b4945c |
+| signoff, credit-cap slice | SIGNOFF PASS | SIGNOFF FAIL, 28 passed; failed: slack (open) | same run (`runs/signoff.csv`) | 5b4945c |
 | signoff, credit-cap top | SIGNOFF PASS | not yet judged (run in progress at the time of writing) | `signoff run --record signoff/lucuma_sch-eco.toml` | 7911149 |
 
 Closed: the specification (with the five cases of the second plan review,
