@@ -494,7 +494,7 @@ violation count. A dash means the stage did not produce the figure.
      - -
      - ``release_1_0.rst``
    * - trial of threshold-voltage swaps on the routed credit-cap slice (scratch database, not applied): 461 cells to SLVT in six rounds, setup -81.0 to -2.4 ps, then no cell left to swap
-     - 8e4ea36
+     - 1c82cd8
      - slice
      - credit-cap ECO
      - -2.4
