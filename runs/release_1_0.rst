@@ -48,6 +48,24 @@ What changed in the flow since the last whole runs
   the failing cell and of its neighbours within a row, and routes again, up to
   three times.
 
+Release runs
+------------
+
+``make release`` runs ``signoff run --release`` on each configuration, which
+applies the release bars and compares the run's figures with those recorded in
+``runs/signoff.csv`` (a release run cannot record them itself: ``SIGNOFF ERROR:
+CI and releases compare figures with the record; write it in a run of your
+own``). The slice's release run (5b4945c, 3 threads, 13:29 to 14:38 UTC) gave::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS sch_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+A first release run of the slice was stopped at 12:29, after its first fifteen
+checks had passed, because the top's mutant proofs (up to 6 GB each) beside the
+credit-cap slice's route had left 4 GB of memory free. The top's release run was
+stopped at 14:02 to give its cores to the revision's sign-off runs, and started
+again at 14:39 with 8 threads.
+
 How the run was resumed
 -----------------------
 

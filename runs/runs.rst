@@ -504,3 +504,14 @@ violation count. A dash means the stage did not produce the figure.
      - -
      - -
      - ``release_1_0.rst``
+   * - ``make release-sch_slice``: the slice under the release bars, its 16 recorded figures matched: SIGNOFF PASS, 29 passed
+     - 5b4945c
+     - slice
+     - final
+     - +10.5
+     - 0
+     - +13.3
+     - -
+     - 0
+     - 5,951.1
+     - ``release_1_0.rst``

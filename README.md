@@ -59,7 +59,7 @@ lists every run.
 | coverage, top | 90 % of lines and branches | 99.4 %, 99.3 % | release run, whole `signoff run --record` of the top, coverage | 5b4945c |
 | mutants, slice | 26 of 30 and 14 of 20 | 28 and 17 | release run, whole `signoff run --record` of the slice, mutants | 393c1f2 |
 | mutants, top | 26 of 30 and 14 of 20 | 29 and 17 | release run, whole `signoff run --record` of the top, mutants | 5b4945c |
-| signoff, slice | SIGNOFF PASS | SIGNOFF PASS, 28 passed | release run, `signoff run --record` (`runs/signoff.csv`) | 393c1f2 |
+| signoff, slice | SIGNOFF PASS | SIGNOFF PASS, 28 passed; under the release bars 29 passed, the recorded figures matched | release run, `signoff run --record` (`runs/signoff.csv`); `make release-sch_slice` | 393c1f2, 5b4945c |
 | signoff, top | SIGNOFF PASS | SIGNOFF PASS, 29 passed | release run, `signoff run --record` (`runs/signoff.csv`) | 5b4945c |
 | credit-cap slice: cells added or moved | <= 300 | 222 added, 0 moved (47 removed) | `make slice-eco`, patch step | 8d73cf0 |
 | credit-cap slice: equivalence with the patched RTL | proved | PASS | `signoff run --record signoff/sch_slice-eco.toml`, equiv | 5b4945c |
@@ -112,11 +112,15 @@ Open:
   table. Its sign-off run against the ECO slice's views had not ended when this
   README was written (`runs/release_1_0.rst`).
 - Release runs (`make release`, `signoff run --release` against the recorded
-  figures): none has ended. The slice's was started twice and stopped once to
-  keep memory for the routes, and the top's was stopped to give its cores to
-  the revision's runs.
-- Hand-off views (`make handoff`) exist for `sch_slice` and `lucuma_sch` of the
-  base revision; the revision's are not built.
+  figures): the slice's passed (SIGNOFF PASS, 29 passed, its 16 recorded
+  figures matched; 5b4945c). The top's was stopped once to give its cores to
+  the revision's runs and started again at 8 threads; its verdict is not in
+  this README. The revision's two configurations cannot pass until the slice's
+  setup miss is closed.
+- Hand-off views (`make handoff`) are built for `sch_slice`, `lucuma_sch` and
+  `sch_slice-eco` from their final databases (`HANDOFF_BUILD=0`); those of
+  `lucuma_sch-eco` were being written. The revision's views come from a layout
+  that is not signed off.
 - `make signoff` as one uninterrupted command from an empty build folder has
   not been seen to end: the release run was resumed by hand across two
   sessions, each step through its own target. Its memory plan is new: four
