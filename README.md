@@ -117,10 +117,9 @@ Open:
   the revision's runs and started again at 8 threads; its verdict is not in
   this README. The revision's two configurations cannot pass until the slice's
   setup miss is closed.
-- Hand-off views (`make handoff`) are built for `sch_slice`, `lucuma_sch` and
-  `sch_slice-eco` from their final databases (`HANDOFF_BUILD=0`); those of
-  `lucuma_sch-eco` were being written. The revision's views come from a layout
-  that is not signed off.
+- Hand-off views (`make handoff`, `HANDOFF_BUILD=0`) are built for all four
+  configurations from their final databases; the credit-cap revision's come
+  from a layout that is not signed off.
 - `make signoff` as one uninterrupted command from an empty build folder has
   not been seen to end: the release run was resumed by hand across two
   sessions, each step through its own target. Its memory plan is new: four
