@@ -457,7 +457,16 @@ Sign-off's frozen check stops on a start database that is the layout itself
 (``error run: frozen.start is the final layout itself``), so the configuration
 has no [frozen] table and ``make check-ecorev-layout`` compares the two
 databases instead (its broken case, against round 1's database, fails). The
-top's sign-off of the revision ran next.
+top's sign-off of the revision (7911149, 7 threads, 14:01 to 15:23 UTC)::
+
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail sch_slice: no run of its own has judged this GDS; see 'signoff help levels'
+    SIGNOFF FAIL lucuma_sch-eco (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every other check passed, with the base top's figures (setup +123.6 ps at SS,
+hold +11.9 ps at FF against the ECO slice's views, port skew 51.5 ps, IR
+0.87 %, DRC 0): the revision's top fails only because its slice is not signed
+off. Both rows stand in ``signoff/pending``.
 
 Layout picture
 --------------

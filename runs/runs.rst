@@ -515,3 +515,14 @@ violation count. A dash means the stage did not produce the figure.
      - 0
      - 5,951.1
      - ``release_1_0.rst``
+   * - credit-cap top (the base top's database with the ECO slice's views and GDS), whole sign-off: SIGNOFF FAIL, 28 passed, failed levels alone (the ECO slice's GDS has no passing run)
+     - 7911149
+     - top
+     - credit-cap ECO
+     - +123.6
+     - 0
+     - +11.9
+     - -
+     - 0
+     - 2,635.0
+     - ``release_1_0.rst``

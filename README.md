@@ -65,7 +65,7 @@ lists every run.
 | credit-cap slice: equivalence with the patched RTL | proved | PASS | `signoff run --record signoff/sch_slice-eco.toml`, equiv | 5b4945c |
 | credit-cap slice: setup and hold, routed | >= 0 at SS and FF | setup -81.0 ps at SS on 383 endpoints (open); hold met | same run, slack | 5b4945c |
 | signoff, credit-cap slice | SIGNOFF PASS | SIGNOFF FAIL, 28 passed; failed: slack (open) | same run (`runs/signoff.csv`) | 5b4945c |
-| signoff, credit-cap top | SIGNOFF PASS | not yet judged (run in progress at the time of writing) | `signoff run --record signoff/lucuma_sch-eco.toml` | 7911149 |
+| signoff, credit-cap top | SIGNOFF PASS | SIGNOFF FAIL, 28 passed; failed: levels, since the credit-cap slice's GDS has no passing run (open); setup +123.6 ps, hold +11.9 ps against the ECO slice's views | `signoff run --record signoff/lucuma_sch-eco.toml` (`runs/signoff.csv`) | 7911149 |
 
 Closed: the specification (with the five cases of the second plan review,
 DR-11 to DR-15) and the credit-cap revision's rules, the model with both
@@ -106,11 +106,12 @@ Open:
   (5b4945c). A trial of threshold-voltage swaps on the routed ECO slice reached
   -2.4 ps with 461 cells and was not applied. This is one attempt at the
   revision's closure, not three.
-- The credit-cap revision's top (`lucuma_sch-eco`): its database is the base
-  top's, byte for byte (`make check-ecorev-layout`); sign-off's frozen check
-  refuses a start that is the layout itself, so the configuration has no frozen
-  table. Its sign-off run against the ECO slice's views had not ended when this
-  README was written (`runs/release_1_0.rst`).
+- The credit-cap revision's top (`lucuma_sch-eco`): SIGNOFF FAIL, 28 passed,
+  failed levels alone, because the revision's slice GDS has no passing run of
+  its own (7911149). Against the ECO slice's views its slack, clocks, IR and
+  electrical figures equal the base top's. Its database is the base top's,
+  byte for byte (`make check-ecorev-layout`); sign-off's frozen check refuses a
+  start that is the layout itself, so the configuration has no frozen table.
 - Release runs (`make release`, `signoff run --release` against the recorded
   figures): the slice's passed (SIGNOFF PASS, 29 passed, its 16 recorded
   figures matched; 5b4945c). The top's was stopped once to give its cores to
