@@ -64,7 +64,11 @@ A first release run of the slice was stopped at 12:29, after its first fifteen
 checks had passed, because the top's mutant proofs (up to 6 GB each) beside the
 credit-cap slice's route had left 4 GB of memory free. The top's release run was
 stopped at 14:02 to give its cores to the revision's sign-off runs, and started
-again at 14:39 with 8 threads.
+again at 14:39 with 8 threads (6c1dd94, whose configuration files equal 5b4945c's
+for the base top)::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS lucuma_sch: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 How the run was resumed
 -----------------------

@@ -526,3 +526,14 @@ violation count. A dash means the stage did not produce the figure.
      - 0
      - 2,635.0
      - ``release_1_0.rst``
+   * - ``make release-lucuma_sch``: the top under the release bars, its 17 recorded figures matched: SIGNOFF PASS, 30 passed
+     - 6c1dd94
+     - top
+     - final
+     - +123.6
+     - 0
+     - +11.9
+     - -
+     - 0
+     - 2,635.0
+     - ``release_1_0.rst``

@@ -20,9 +20,9 @@ resets), the implementation plan with its floorplan, budgets and clocking in
 RTL freeze: commit 89324d3. Later RTL changes need a reason from a report, a
 review or a failing test.
 
-Release 1.0 is not made: the base revision is signed off at both levels, but
-the credit-cap revision's routed slice misses setup by 81 ps at SS (open, in
-`signoff/pending`). The base revision's
+Release 1.0 is not made: the base revision is signed off at both levels, and
+passes the release bars at both, but the credit-cap revision's routed slice
+misses setup by 81 ps at SS (open, in `signoff/pending`). The base revision's
 figures come from one `make signoff` into an empty build folder
 (`runs/release_1_0.rst`), started at commit 393c1f2 and resumed step by step
 in the next session from the databases that it had left: the slice was rebuilt
@@ -60,7 +60,7 @@ lists every run.
 | mutants, slice | 26 of 30 and 14 of 20 | 28 and 17 | release run, whole `signoff run --record` of the slice, mutants | 393c1f2 |
 | mutants, top | 26 of 30 and 14 of 20 | 29 and 17 | release run, whole `signoff run --record` of the top, mutants | 5b4945c |
 | signoff, slice | SIGNOFF PASS | SIGNOFF PASS, 28 passed; under the release bars 29 passed, the recorded figures matched | release run, `signoff run --record` (`runs/signoff.csv`); `make release-sch_slice` | 393c1f2, 5b4945c |
-| signoff, top | SIGNOFF PASS | SIGNOFF PASS, 29 passed | release run, `signoff run --record` (`runs/signoff.csv`) | 5b4945c |
+| signoff, top | SIGNOFF PASS | SIGNOFF PASS, 29 passed; under the release bars 30 passed, the recorded figures matched | release run, `signoff run --record` (`runs/signoff.csv`); `make release-lucuma_sch` | 5b4945c, 6c1dd94 |
 | credit-cap slice: cells added or moved | <= 300 | 222 added, 0 moved (47 removed) | `make slice-eco`, patch step | 8d73cf0 |
 | credit-cap slice: equivalence with the patched RTL | proved | PASS | `signoff run --record signoff/sch_slice-eco.toml`, equiv | 5b4945c |
 | credit-cap slice: setup and hold, routed | >= 0 at SS and FF | setup -81.0 ps at SS on 383 endpoints (open); hold met | same run, slack | 5b4945c |
@@ -112,12 +112,11 @@ Open:
   electrical figures equal the base top's. Its database is the base top's,
   byte for byte (`make check-ecorev-layout`); sign-off's frozen check refuses a
   start that is the layout itself, so the configuration has no frozen table.
-- Release runs (`make release`, `signoff run --release` against the recorded
-  figures): the slice's passed (SIGNOFF PASS, 29 passed, its 16 recorded
-  figures matched; 5b4945c). The top's was stopped once to give its cores to
-  the revision's runs and started again at 8 threads; its verdict is not in
-  this README. The revision's two configurations cannot pass until the slice's
-  setup miss is closed.
+- Release 1.0 needs all four configurations to pass under the release bars.
+  The base revision's two do (`make release-sch_slice`, `make
+  release-lucuma_sch`: SIGNOFF PASS with 29 and 30 passed, every recorded
+  figure matched, 5b4945c and 6c1dd94); the credit-cap revision's two cannot
+  until the slice's setup miss is closed.
 - Hand-off views (`make handoff`, `HANDOFF_BUILD=0`) are built for all four
   configurations from their final databases; the credit-cap revision's come
   from a layout that is not signed off.
