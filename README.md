@@ -73,7 +73,8 @@ revisions, the RTL of both levels, the testbench (eleven runs, twelve on the
 credit-cap revision) and a unit bench of the ring bridge, constraints for modes
 `func` and `shift`, the flow of both levels to GDS with scan stitching, clock
 trees and ECO stages, CI with mutants at both levels (21 minutes on a clean
-clone of c1b0d23), `make signoff` with its steps side by side, `make release`,
+clone of c1b0d23; all six steps passed again on a clean clone of d2103b1 with
+an empty HOME in 24 minutes), `make signoff` with its steps side by side, `make release`,
 and the project's own checks. The base revision is signed off at both levels
 from the release run's layouts:
 
