@@ -1,6 +1,6 @@
 # make signoff: both levels to GDS, sign-off of each configuration, then the project's own checks
 
-.PHONY: signoff signoff-summary
+.PHONY: signoff signoff-resume signoff-summary
 
 # stages and configurations
 TOP_FINAL_TARGET ?= top-eco
@@ -92,6 +92,16 @@ signoff_record = { $(2); echo $$? > $(SIGNOFF_STEPS_DIR)/$(1).status; } 2>&1 | t
 $(foreach key,$(SIGNOFF_KEYS),$(eval signoff-step-$(key): $(addprefix signoff-step-,$(signoff_after_$(key)))))
 $(addprefix signoff-step-,$(SIGNOFF_KEYS)):
 	@key=$(@:signoff-step-%=%); \
+	if [ "$(SIGNOFF_KEEP)" = 1 ]; then \
+	  if [ -z "$(filter $(@:signoff-step-%=%),$(SIGNOFF_BUILDS))" ] && \
+	     [ "`cat $(SIGNOFF_STEPS_DIR)/$$key.status 2>/dev/null`" = 0 ]; then \
+	    echo "signoff step $$key passed in an earlier invocation: verdict kept"; \
+	    touch $(SIGNOFF_STEPS_DIR)/$$key.kept; exit 0; \
+	  fi; \
+	  if [ -f $(SIGNOFF_STEPS_DIR)/$$key.log ]; then \
+	    cat $(SIGNOFF_STEPS_DIR)/$$key.log >> $(SIGNOFF_STEPS_DIR)/$$key.earlier.log; \
+	  fi; \
+	fi; \
 	for before in $(filter $(SIGNOFF_BUILDS),$(signoff_after_$(@:signoff-step-%=%))); do \
 	  if [ "`cat $(SIGNOFF_STEPS_DIR)/$$before.status 2>/dev/null`" != 0 ]; then \
 	    echo "$$key: not run, because $$before did not pass" | tee $(SIGNOFF_STEPS_DIR)/$$key.log; \
@@ -105,7 +115,34 @@ $(addprefix signoff-step-,$(SIGNOFF_KEYS)):
 signoff:
 	rm -rf $(SIGNOFF_STEPS_DIR)
 	mkdir -p $(SIGNOFF_STEPS_DIR)
+	git rev-parse HEAD > $(SIGNOFF_STEPS_DIR)/commit
 	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) $(addprefix signoff-step-,$(SIGNOFF_KEYS))
+	$(SIGNOFF_MAKE) signoff-summary
+
+# Resuming. From the slice's synthesis to the top's sign-off, make signoff's longest chain of
+# steps takes about eight hours on this machine (15 cores), longer than a working session, and a
+# session that ends stops every run. make signoff-resume runs again, in the same build folder,
+# every step that has not passed (a build step always, which is quick once its stamps are
+# current) and keeps the verdicts of the steps that passed. It refuses unless every file of the
+# checkout equals that of the commit that make signoff started from (SIGNOFF_FROM, which make
+# signoff writes into the steps folder), apart from the records and documents that no step reads
+# (SIGNOFF_RESUME_FREE); then the kept verdicts and the stages' content stamps still describe the
+# files checked out. The earlier log of a step that runs again is kept as KEY.earlier.log.
+SIGNOFF_RESUME_FREE = README.md doc runs scripts/signoff.mk
+SIGNOFF_FROM ?= $(shell cat $(SIGNOFF_STEPS_DIR)/commit 2>/dev/null)
+signoff-resume:
+	@test -d $(SIGNOFF_STEPS_DIR) || { echo "signoff-resume: no steps folder $(SIGNOFF_STEPS_DIR)"; exit 1; }
+	@test -n "$(SIGNOFF_FROM)" || { echo "signoff-resume: no start commit in $(SIGNOFF_STEPS_DIR): give SIGNOFF_FROM"; exit 1; }
+	@git rev-parse --verify -q $(SIGNOFF_FROM)^{commit} > /dev/null || \
+	  { echo "signoff-resume: $(SIGNOFF_FROM) is not a commit of this checkout"; exit 1; }
+	@changed="`git diff --name-only $(SIGNOFF_FROM) -- . $(foreach path,$(SIGNOFF_RESUME_FREE),':!$(path)'); \
+	  git ls-files --others --exclude-standard -- . $(foreach path,$(SIGNOFF_RESUME_FREE),':!$(path)')`"; \
+	if [ -n "$$changed" ]; then \
+	  echo "signoff-resume: refused, these files differ from $(SIGNOFF_FROM), which make signoff started from:"; \
+	  echo "$$changed"; exit 1; \
+	fi
+	echo "resumed at `date -u +%Y-%m-%dT%H:%M:%SZ` from `git rev-parse HEAD`" >> $(SIGNOFF_STEPS_DIR)/resumed
+	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) SIGNOFF_KEEP=1 $(addprefix signoff-step-,$(SIGNOFF_KEYS))
 	$(SIGNOFF_MAKE) signoff-summary
 
 # A build or own check passes on exit status 0. A sign-off run passes only on SIGNOFF PASS with
@@ -132,6 +169,8 @@ signoff-summary:
 	  [ "$$verdict" = PASS ] || missed="$$missed $$key"; \
 	done; \
 	echo "Logs of each step in $(SIGNOFF_STEPS_DIR)"; \
+	kept=`cd $(SIGNOFF_STEPS_DIR) && ls *.kept 2>/dev/null | sed 's/\.kept$$//' | tr '\n' ' '`; \
+	[ -z "$$kept" ] || echo "Verdicts kept from an earlier invocation (resumed: `cat $(SIGNOFF_STEPS_DIR)/resumed | wc -l` times): $$kept"; \
 	if [ -n "$$missed" ]; then \
 	  echo "make signoff: FAIL, `echo $$missed | wc -w` of $$count steps did not pass:$$missed"; exit 1; \
 	fi; \

@@ -190,6 +190,7 @@ longest step.
 | `make slice-clocks-final`, `top-clocks` | clock insertion delay and skew at SS and FF |
 | `make scan-flush`, `reset-x`, `flat-timing`, `ir-drop`, `check-final` (`LEVEL=sch_slice` or `lucuma_sch`) | the project's own checks; each has a `-broken` twin that must fail |
 | `make signoff` | both levels and both revisions to GDS, `signoff run --record` on each configuration and every own check, side by side in their order with pinned thread counts, and a table of verdicts (hours; outside CI) |
+| `make signoff-resume` | in the same build folder, every step of `make signoff` that has not passed, keeping the verdicts of those that have; refused unless the checkout's files equal those of the commit that `make signoff` started from (`SIGNOFF_FROM`), apart from README, doc/, runs/ and the steps' own makefile |
 | `make release` | `signoff run --release` on each configuration, side by side, against the figures that `make signoff` recorded |
 | `make eco-rtl`, `eco-gates` | the credit-cap revision's RTL (the frozen RTL with `eco/sch_sweep.patch`) in `build/eco/rtl`, and its added cells against the limit of 100 |
 | `make unit-bench` | the ring bridge's unit bench |
