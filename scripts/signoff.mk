@@ -36,7 +36,12 @@ SIGNOFF_MAKE = $(MAKE) --no-print-directory -j 1
 SIGNOFF_JOBS ?= 4
 SIGNOFF_SLICE_CORES ?= 14
 SIGNOFF_TOP_CORES ?= 12
-SIGNOFF_ECO_CORES ?= 3
+# The credit-cap slice's two detailed routes take about 16 CPU hours together. At 3 threads they
+# put the revision's chain behind the top's, while the top's placement, global route and reports
+# left about half the machine idle (load 7 to 10 of 15): at a lower priority, 8 threads take that
+# slack without slowing the top. A route's memory hardly follows its threads: the closing route
+# peaked at 20.1 GB at 14 threads, the ECO route at 17.2 GB with four to five cores busy.
+SIGNOFF_ECO_CORES ?= 8
 SIGNOFF_CORES ?= 3
 SIGNOFF_CORES_lucuma_sch ?= 10
 SIGNOFF_CORES_lucuma_sch-eco ?= 6
