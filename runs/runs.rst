@@ -603,3 +603,25 @@ violation count. A dash means the stage did not produce the figure.
      - 0
      - 2,635.0
      - ``eco_closure.rst``
+   * - ``make signoff`` from a clean clone of 37dec57, empty build folder: slice rebuilt to the signed-off layout (identical DEF, GDS equal), whole sign-off SIGNOFF PASS, 27 passed (lock not applicable beside the clone); own checks pass
+     - 37dec57
+     - slice
+     - sign-off
+     - +10.5
+     - 0
+     - +13.3
+     - 0
+     - 0
+     - 5,951 (50,940 cells)
+     - ``make_signoff_37dec57.rst``
+   * - same run: top rebuilt with both post-route ECO rounds to the signed-off layout (identical DEF and netlist, GDS equal); own checks pass; its sign-off still running when recorded
+     - 37dec57
+     - top
+     - ECO round 2
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``make_signoff_37dec57.rst``

@@ -26,8 +26,16 @@ of the release. All four configurations give SIGNOFF PASS in their whole
 every recorded figure matched): the base slice and top (at 5b4945c and
 6c1dd94), and the credit-cap slice and top (with the files of 5bf9273, which
 differ from 26c2efa only in run records and in the order of `make signoff`'s
-steps). Not done: one uninterrupted `make signoff` from a clean checkout
-into an empty build folder. The base revision's layouts come from one `make
+steps). Not done: one `make signoff` from a clean checkout into an empty
+build folder that runs to its end. The one started on a clean clone of 37dec57
+with no build folder (`runs/make_signoff_37dec57.rst`, from 22:36 UTC) rebuilt
+the base slice and top, both ECO rounds included, to the same layout that was
+signed off (identical DEF and netlists, GDS equal by `strmcmp`); the slice's
+whole `signoff run --record` gave SIGNOFF PASS again (27 passed; its lock check
+had no lock beside the clone, and `signoff lock` passes for the same files),
+and every own check of both levels that had run passed. When this README was
+written, the top's sign-off and the credit-cap revision's steps were still
+running; they finish with `make signoff-resume` in that build folder. The base revision's layouts come from one `make
 signoff` into an empty build folder (`runs/release_1_0.rst`), started at
 commit 393c1f2 and resumed step by step in the next session from the databases
 that it had left: the slice was rebuilt from synthesis and gave SIGNOFF PASS
@@ -115,25 +123,32 @@ resizes every driver within 5 % of its own limit (`runs/release_1_0.rst`).
 
 Open:
 
-- One uninterrupted `make signoff` from a clean checkout into an empty build
-  folder, the form that the release and the base revision's closure call for,
-  has not been run: the release's layouts were built target by target across
-  three sessions, as described above. It takes longer than a session leaves
-  once closure work has run (six to seven hours at the last estimate, now with
-  the credit-cap closing stage, 54 minutes at 14 threads, on 3 threads within
-  it).
+- One `make signoff` from a clean checkout into an empty build folder that
+  runs to its end, the form that the release and the base revision's closure
+  call for, has not been seen: its longest chain (slice 1 h 30 min, top with
+  both ECO rounds 3 h 43 min, then the top's sign-off, and the credit-cap
+  revision's chain beside it) takes about as long as a session, and the run of
+  37dec57 had its top's sign-off and the credit-cap steps still open when this
+  README was written (`runs/make_signoff_37dec57.rst`). `make signoff-resume`
+  finishes a run in its own build folder, keeping the verdicts that passed, and
+  refuses unless the checkout's files equal the start commit's apart from
+  records, documents and the steps' makefile. The credit-cap slice's stages
+  now get 8 threads (were 3) at a lower priority.
 - The credit-cap top has no [frozen] table: sign-off's frozen check refuses a
   start that is the layout itself, and `make check-ecorev-layout` compares the
   two databases instead.
 - Hand-off views (`make handoff`, `HANDOFF_BUILD=0`) are built for all four
   configurations from their final databases; `make handoff` with the layout
   targets has not run from a clean checkout.
-- `make signoff`'s memory plan is new and not seen end to end: four flat
-  timing sessions beside the slice's ECO route and the top's sign-off ran the
-  machine out of memory and the kernel killed the route twice (they now run two
-  at a time), the top's mutant proofs (up to 6 GB each) beside a route left
-  4 GB free, and the credit-cap closing stage's detailed route peaked at
-  20.1 GB. Every stage hash of the top includes the top's whole rules file, so
+- `make signoff`'s memory plan is not seen end to end: four flat timing
+  sessions beside the slice's ECO route and the top's sign-off ran the machine
+  out of memory and the kernel killed the route twice (they now run two at a
+  time), the top's mutant proofs (up to 6 GB each) beside a route left 4 GB
+  free, and the credit-cap closing stage's detailed route peaked at 20.1 GB. In
+  the run of 37dec57, at least 12.7 GB of 47 stayed free up to 04:08 UTC, with
+  the top's detailed route, the slice's ECO route and the slice's sign-off side
+  by side; the closing route beside the top's sign-off and flat timing had just
+  begun. Every stage hash of the top includes the top's whole rules file, so
   an edit anywhere in it marks the top stale from synthesis on.
 - `eco_sizing.tcl` repeats two pieces of the earlier ECO scripts (the search for
   the next drive strength, the locked legalization), because those scripts are
