@@ -34,6 +34,10 @@ What the run showed
 - The top's build (``top-eco``) passed; its own checks then passed, each broken
   twin failing: scan flush through 132 chains, four-state reset, the final
   stage's checks.
+- Flat timing across both levels of the base revision passed in both modes at
+  both corners (func: setup +51.2 ps at SS, hold +3.4 ps at FF; shift: hold
+  +2.3 ps at FF), and its broken case failed on the clock balance, as it must
+  (both ended by 04:08).
 - Memory: at least 12.7 GB stayed free throughout, with the top's detailed
   route, the slice's ECO route and the slice's sign-off side by side.
 
@@ -77,8 +81,8 @@ Steps and times (UTC)
      -
    * - ``flat-timing``, ``flat-timing-broken``
      - 03:53:28
-     - open
-     -
+     - 04:08:33
+     - pass
    * - ``slice-eco-final`` (3 threads)
      - 00:05:29
      - open
@@ -118,7 +122,7 @@ reads:
 Open when this record was written
 ---------------------------------
 
-The top's sign-off, the flat timing pair, the credit-cap slice's closing stage,
+The top's sign-off, the credit-cap slice's closing stage,
 and after them the credit-cap top's build, the credit-cap slice's and top's
 sign-off runs, the ECO revision's layout comparison and the top's IR pair. They
 finish in this build folder with ``make signoff-resume SIGNOFF_FROM=37dec57``
