@@ -5,8 +5,12 @@ make signoff from a clean checkout of 37dec57
 (the run made it) and an empty HOME, from 22:35:57 UTC, with the committed
 thread counts: the slice at 14 threads; once it was final, the top's build at
 12, and the credit-cap slice's ECO stages, the slice's sign-off and the slice's
-own checks at 3 threads each and a lower priority. This record was written while
-the run went on, at 04:05 UTC; the steps still open then are listed at the end.
+own checks at 3 threads each and a lower priority. The session ended at about
+04:20 with the top's sign-off and the credit-cap revision's steps in flight.
+``make signoff-resume SIGNOFF_FROM=37dec57`` finished the run in the same build
+folder from 04:39 UTC, on the clone updated to ff2ebb2 (whose files differ from
+37dec57 only in README, runs/ and ``scripts/signoff.mk``), and printed
+``make signoff: PASS, all 31 steps passed`` at 06:54:22.
 
 What the run showed
 -------------------
@@ -38,8 +42,25 @@ What the run showed
   both corners (func: setup +51.2 ps at SS, hold +3.4 ps at FF; shift: hold
   +2.3 ps at FF), and its broken case failed on the clock balance, as it must
   (both ended by 04:08).
-- Memory: at least 12.7 GB stayed free throughout, with the top's detailed
-  route, the slice's ECO route and the slice's sign-off side by side.
+- The top's whole ``signoff run --record`` gave SIGNOFF PASS, 28 passed (lock not
+  applicable, as for the slice), with the 15 figures of ``runs/signoff.csv``
+  unchanged: setup +123.6 ps at SS, hold +11.9 ps at FF, 16,126 timed endpoints.
+  The top's IR check then passed on both rails (VDD 0.93 % at the top and
+  1.17 % with the slice's share, VSS 1.06 % and 1.34 %, against 1.5 % and 3 %),
+  and its broken case failed on both VDD items.
+- The credit-cap slice's closing stage, rebuilt at 8 threads, came out with the
+  same final DEF and netlist as the signed-off one, its GDS equal by
+  ``strmcmp`` and its SPEF equal apart from the date. Its sign-off gave SIGNOFF
+  PASS, 28 passed: setup +12.5 ps at SS, hold +12.2 ps at FF, 222 cells added or
+  moved against the goal of 300.
+- The credit-cap top (``top-ecorev``) was built from the base top and the closed
+  slice's views and GDS, its database equal to the base top's
+  (``check-ecorev-layout``, whose broken case failed), and its sign-off gave
+  SIGNOFF PASS, 28 passed, levels included, with the base top's figures.
+- Memory: at least 12.2 GB of 47 stayed free throughout both invocations (the
+  first invocation's low was 12.7 GB up to 04:19, the resume's 12.2 GB at 04:53
+  with the closing route, the top's sign-off and two hand-off view sessions side
+  by side); the load peaked at 20.8.
 
 Steps and times (UTC)
 ---------------------
@@ -77,7 +98,7 @@ Steps and times (UTC)
      - pass
    * - ``signoff run --record signoff/lucuma_sch.toml`` (10 threads)
      - 03:48:35
-     - open
+     - killed at the session's end
      -
    * - ``flat-timing``, ``flat-timing-broken``
      - 03:53:28
@@ -85,8 +106,44 @@ Steps and times (UTC)
      - pass
    * - ``slice-eco-final`` (3 threads)
      - 00:05:29
-     - open
+     - killed at the session's end
      -
+   * - ``make signoff-resume``: 23 passed verdicts kept
+     - 04:39:22
+     -
+     -
+   * - ``signoff run --record signoff/lucuma_sch.toml`` (10 threads)
+     - 04:39:38
+     - 05:29:49
+     - SIGNOFF PASS, 28 passed
+   * - ``ir-drop`` and ``ir-drop-broken``, top
+     - 05:29:49
+     - 05:34:44
+     - pass
+   * - ``slice-eco-final`` (8 threads), from its ECO stage's database
+     - 04:39:25
+     - 05:49:22
+     - pass
+   * - second resume, sign-off threads raised (see below)
+     - 05:49:31
+     -
+     -
+   * - ``top-ecorev`` (8 threads)
+     - 05:49:54
+     - 06:01:22
+     - pass
+   * - ``check-ecorev-layout`` and its broken case
+     - 06:01:22
+     - 06:01:28
+     - pass
+   * - ``signoff run --record signoff/sch_slice-eco.toml`` (10 threads)
+     - 05:49:54
+     - 06:08:47
+     - SIGNOFF PASS, 28 passed
+   * - ``signoff run --record signoff/lucuma_sch-eco.toml`` (12 threads)
+     - 06:08:47
+     - 06:54:22
+     - SIGNOFF PASS, 28 passed
 
 Inside the builds: the slice took 1 h 30 min (placement 9 min, clock tree
 9 min, global route 5 min, detailed route 51 min and 9.3 CPU hours at 18.2 GB),
@@ -119,13 +176,40 @@ reads:
   although its command had been made to fail, and a start commit whose
   Makefile differs was refused.
 
-Open when this record was written
----------------------------------
+The resume
+----------
 
-The top's sign-off, the credit-cap slice's closing stage,
-and after them the credit-cap top's build, the credit-cap slice's and top's
-sign-off runs, the ECO revision's layout comparison and the top's IR pair. They
-finish in this build folder with ``make signoff-resume SIGNOFF_FROM=37dec57``
-from a checkout updated to a commit that passes its guard; the verdicts of this
-run that passed are kept. The result goes into this record and
-``runs/runs.rst``.
+``make signoff-resume`` kept the 23 verdicts that had passed, ran ``slice-final``
+and ``top-eco`` again (both had nothing to do), and started the rest. The
+credit-cap slice's closing stage began again from its ECO stage's database,
+because the stage that was killed had written no stamp, and at 8 threads it
+took 70 minutes in all. Once that stage had passed and the top's sign-off was
+done, the resume was stopped within a second of ``top-ecorev`` starting and
+started again with ``SIGNOFF_CORES_sch_slice-eco=10`` and
+``SIGNOFF_CORES_lucuma_sch-eco=12`` on the command line, since the machine was
+otherwise idle from then on. No thread count enters a stage's hash or a
+verdict, and ``top-ecorev`` then ran from its start. The two credit-cap sign-off
+runs took 19 and 46 minutes at those counts, against about 80 each at the
+committed 3 and 6.
+
+The summary of the second invocation::
+
+   Verdicts kept from an earlier invocation (resumed: 2 times): check-final-broken@lucuma_sch
+   check-final-broken@sch_slice check-final@lucuma_sch check-final@sch_slice check-floorplan-broken
+   check-floorplan flat-timing-broken flat-timing ir-drop-broken@lucuma_sch ir-drop-broken@sch_slice
+   ir-drop@lucuma_sch ir-drop@sch_slice reserve-fill-broken reset-x-broken@lucuma_sch
+   reset-x-broken@sch_slice reset-x@lucuma_sch reset-x@sch_slice scan-flush-broken@lucuma_sch
+   scan-flush-broken@sch_slice scan-flush@lucuma_sch scan-flush@sch_slice signoff-lucuma_sch
+   signoff-sch_slice
+   make signoff: PASS, all 31 steps passed
+
+What stays unchecked
+--------------------
+
+The four sign-off runs had no lock to compare, because the clone stood away
+from the project's folder; ``signoff lock`` there passes for the same locked
+files. The run spread over two sessions and three invocations, so its wall
+time (22:36 to 06:54 with a 19-minute gap) is not that of one uninterrupted
+run. Its longest chain at the committed thread counts, the slice, the top with
+both ECO rounds and the credit-cap top's sign-off, comes to about 6 h 30 min to
+7 h, which a session can hold only when the run starts first thing.

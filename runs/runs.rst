@@ -614,14 +614,36 @@ violation count. A dash means the stage did not produce the figure.
      - 0
      - 5,951 (50,940 cells)
      - ``make_signoff_37dec57.rst``
-   * - same run: top rebuilt with both post-route ECO rounds to the signed-off layout (identical DEF and netlist, GDS equal); own checks pass; its sign-off still running when recorded
+   * - same run: top rebuilt with both post-route ECO rounds to the signed-off layout (identical DEF and netlist, GDS equal); own checks, flat timing and IR pass; after ``make signoff-resume``, whole sign-off SIGNOFF PASS, 28 passed (lock not applicable beside the clone)
      - 37dec57
      - top
-     - ECO round 2
-     - -
-     - -
-     - -
-     - -
-     - -
-     - -
+     - sign-off
+     - +123.6
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 2,635.0
+     - ``make_signoff_37dec57.rst``
+   * - same run, resumed: credit-cap slice's closing stage at 8 threads to the signed-off layout (identical DEF and netlist, GDS equal); whole sign-off SIGNOFF PASS, 28 passed, 222 cells added or moved
+     - 37dec57
+     - slice
+     - credit-cap ECO
+     - +12.5
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 5,968.4
+     - ``make_signoff_37dec57.rst``
+   * - same run, resumed: credit-cap top equal to the base top's database; whole sign-off SIGNOFF PASS, 28 passed; ``make signoff: PASS, all 31 steps passed``
+     - 37dec57
+     - top
+     - credit-cap ECO
+     - +123.6
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 2,635.0
      - ``make_signoff_37dec57.rst``

@@ -20,37 +20,31 @@ resets), the implementation plan with its floorplan, budgets and clocking in
 RTL freeze: commit 89324d3. Later RTL changes need a reason from a report, a
 review or a failing test.
 
-Release 1.0 is commit 26c2efa: its files build every layout, view and check
-of the release. All four configurations give SIGNOFF PASS in their whole
-`signoff run --record`, and again under the release bars (`make release-CONFIG`,
-every recorded figure matched): the base slice and top (at 5b4945c and
-6c1dd94), and the credit-cap slice and top (with the files of 5bf9273, which
-differ from 26c2efa only in run records and in the order of `make signoff`'s
-steps). Not done: one `make signoff` from a clean checkout into an empty
-build folder that runs to its end. The one started on a clean clone of 37dec57
-with no build folder (`runs/make_signoff_37dec57.rst`, from 22:36 UTC) rebuilt
-the base slice and top, both ECO rounds included, to the same layout that was
-signed off (identical DEF and netlists, GDS equal by `strmcmp`); the slice's
-whole `signoff run --record` gave SIGNOFF PASS again (27 passed; its lock check
-had no lock beside the clone, and `signoff lock` passes for the same files),
-and every own check of both levels that had run passed, flat timing across
-both levels included (func: setup +51.2 ps at SS, hold +3.4 ps at FF). When this README was
-written, the top's sign-off and the credit-cap revision's steps were still
-running; they finish with `make signoff-resume` in that build folder. The base revision's layouts come from one `make
-signoff` into an empty build folder (`runs/release_1_0.rst`), started at
-commit 393c1f2 and resumed step by step in the next session from the databases
-that it had left: the slice was rebuilt from synthesis and gave SIGNOFF PASS
-(28 passed) at 393c1f2; the top was rebuilt from synthesis with the 5.4 um
-grid, its first post-route ECO round ran at 393c1f2 and its second round at
-8d73cf0, and its whole `signoff run --record` gave SIGNOFF PASS (29 passed) at
-5b4945c, no input of the layout having changed between those two commits;
-three stamps were written by hand on the way, each explained in the record
-("How the run was resumed"). The credit-cap slice was patched on that routed
-slice at 8d73cf0 and closed by its own stage (`make slice-eco-final`) at
-319ec73, and its sign-off ran with the files of 5bf9273 (`runs/eco_closure.rst`); the credit-cap top is the base top's database
-with that slice's views and GDS. Every own check of both levels passed on those
-layouts, and each broken case failed as it must. Each figure names the run and
-the commit of the files that ran it, and `runs/runs.rst` lists every run.
+Release 1.0 is commit 37dec57. One `make signoff` from a clean checkout of it,
+into an empty build folder and with an empty HOME, rebuilt both revisions at
+both levels to GDS and ended with `make signoff: PASS, all 31 steps passed`:
+SIGNOFF PASS for `sch_slice`, `lucuma_sch`, `sch_slice-eco` and
+`lucuma_sch-eco`, every own script passing and each broken case failing as it
+must (`runs/make_signoff_37dec57.rst`). The run spanned two sessions: it
+started at 22:36 UTC and `make signoff-resume` finished it from 04:39 to 06:54,
+keeping the 23 verdicts that had passed. Its four sign-off runs had no lock to
+compare, because the clone stood away from the project's folder, and `signoff
+lock` passes for the same locked files. `make release` on that build folder is running as this is written.
+
+The run rebuilt exactly the layouts that had been signed off step by step
+before it (identical final DEF and netlists, GDS equal by `strmcmp`, SPEF equal
+apart from the date), and every figure it recorded in `runs/signoff.csv` came
+out unchanged, so the figures in the table, which name the earlier runs that
+first gave them, are those of the release too. Those earlier runs: the base
+slice and top from one `make signoff` started at 393c1f2 and resumed step by
+step (`runs/release_1_0.rst`; the top's second ECO round at 8d73cf0 and its
+sign-off at 5b4945c, no input of the layout having changed between them, with
+three stamps written by hand and explained there), and the credit-cap slice
+patched on that routed slice at 8d73cf0, closed by its own stage at 319ec73 and
+signed off with the files of 5bf9273 (`runs/eco_closure.rst`). Commit 26c2efa,
+named as the release before the clean run, differs from 37dec57 only in run
+records and one target that draws a layout picture. Each figure names the run
+and the commit of the files that ran it, and `runs/runs.rst` lists every run.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
@@ -83,6 +77,7 @@ the commit of the files that ran it, and `runs/runs.rst` lists every run.
 | signoff, credit-cap slice | SIGNOFF PASS | SIGNOFF PASS, 29 passed; under the release bars 30 passed, the recorded figures matched | same run (`runs/signoff.csv`); `make release-sch_slice-eco` | 5bf9273 |
 | credit-cap revision: flat timing across both levels | >= 0 | setup +23.7 ps at SS, hold +3.4 ps at FF in mode func; shift: hold +2.3 ps at FF | `make flat-timing` on the revision's final netlists and SPEF (`runs/eco_closure.rst`) | 162f663 |
 | signoff, credit-cap top | SIGNOFF PASS | SIGNOFF PASS, 29 passed (setup +123.6 ps, hold +11.9 ps against the closed slice's views; levels pass); under the release bars 30 passed, the recorded figures matched | `signoff run --record signoff/lucuma_sch-eco.toml` (`runs/signoff.csv`); `make release-lucuma_sch-eco` | 5bf9273 |
+| `make signoff` from a clean checkout | every step passes | PASS, all 31 steps: four SIGNOFF PASS (28 passed each, lock not applicable beside the clone) and every own script | `make signoff`, finished by `make signoff-resume` (`runs/make_signoff_37dec57.rst`) | 37dec57 |
 
 Closed: the specification (with the five cases of the second plan review,
 DR-11 to DR-15) and the credit-cap revision's rules, the model with both
@@ -124,33 +119,26 @@ resizes every driver within 5 % of its own limit (`runs/release_1_0.rst`).
 
 Open:
 
-- One `make signoff` from a clean checkout into an empty build folder that
-  runs to its end, the form that the release and the base revision's closure
-  call for, has not been seen: its longest chain (slice 1 h 30 min, top with
-  both ECO rounds 3 h 43 min, then the top's sign-off, and the credit-cap
-  revision's chain beside it) takes about as long as a session, and the run of
-  37dec57 had its top's sign-off and the credit-cap steps still open when this
-  README was written (`runs/make_signoff_37dec57.rst`). `make signoff-resume`
-  finishes a run in its own build folder, keeping the verdicts that passed, and
-  refuses unless the checkout's files equal the start commit's apart from
-  records, documents and the steps' makefile. The credit-cap slice's stages
-  now get 8 threads (were 3) at a lower priority.
+- The clean run of 37dec57 needed two sessions and three invocations: its
+  longest chain at the committed thread counts (the slice, the top with both
+  ECO rounds, the credit-cap top's sign-off) takes about 6 h 30 min to 7 h,
+  which fits a session only when the run starts first thing. The resume raised
+  the two credit-cap sign-off runs to 10 and 12 threads once the machine was
+  free; the committed counts (3 and 6) stay, because those runs can overlap the
+  top's build.
 - The credit-cap top has no [frozen] table: sign-off's frozen check refuses a
   start that is the layout itself, and `make check-ecorev-layout` compares the
   two databases instead.
 - Hand-off views (`make handoff`, `HANDOFF_BUILD=0`) are built for all four
   configurations from their final databases; `make handoff` with the layout
   targets has not run from a clean checkout.
-- `make signoff`'s memory plan is not seen end to end: four flat timing
-  sessions beside the slice's ECO route and the top's sign-off ran the machine
-  out of memory and the kernel killed the route twice (they now run two at a
-  time), the top's mutant proofs (up to 6 GB each) beside a route left 4 GB
-  free, and the credit-cap closing stage's detailed route peaked at 20.1 GB. In
-  the run of 37dec57, at least 12.7 GB of 47 stayed free up to 04:08 UTC, with
-  the top's detailed route, the slice's ECO route and the slice's sign-off side
-  by side; the closing route beside the top's sign-off and flat timing had just
-  begun. Every stage hash of the top includes the top's whole rules file, so
-  an edit anywhere in it marks the top stale from synthesis on.
+- `make signoff`'s memory plan: four flat timing sessions beside the slice's
+  ECO route and the top's sign-off once ran the machine out of memory, and the
+  kernel killed the route twice (they now run two at a time). In the clean run
+  of 37dec57 at least 12.2 GB of 47 stayed free throughout, but its steps
+  overlapped as the resumes placed them, not as one uninterrupted run would.
+- Every stage hash of the top includes the top's whole rules file, so an edit
+  anywhere in it marks the top stale from synthesis on.
 - `eco_sizing.tcl` repeats two pieces of the earlier ECO scripts (the search for
   the next drive strength, the locked legalization), because those scripts are
   inputs of signed-off stages that a change would run again.
