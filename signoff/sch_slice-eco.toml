@@ -33,6 +33,15 @@ figure = "eco_cells_added_or_moved"
 value = "cells_added + cells_moved"
 max = 300
 
+# Directed runs at the slice's own pins, which the top never drives in these ways: a reset that ends
+# in an even phase, and a second-iteration request for an egress that granted in the first.
+[[extra_bench]]
+top = "sch_slice_tb"
+files = ["tests/slice/sch_slice_tb.sv"]
+inc = ["build/eco/rtl"]
+timescale = "1ns/1ps"
+plusargs = ["+test=sweep_release", "+test=iteration_hold"]
+
 [[macro]]
 name = "fakeram7_64x28"
 model = ["tb/models/fakeram7_64x28.v"]

@@ -8,6 +8,15 @@ synth = "build/sch_slice/results/asap7/sch_slice/base/1_2_yosys.v"
 odb = "build/sch_slice/results/asap7/sch_slice/base/6_final.odb"
 gds = "build/sch_slice/results/asap7/sch_slice/base/6_final.gds"
 
+# Directed runs at the slice's own pins, which the top never drives in these ways: a reset that ends
+# in an even phase, and a second-iteration request for an egress that granted in the first.
+[[extra_bench]]
+top = "sch_slice_tb"
+files = ["tests/slice/sch_slice_tb.sv"]
+inc = ["rtl"]
+timescale = "1ns/1ps"
+plusargs = ["+test=sweep_release", "+test=iteration_hold"]
+
 [[macro]]
 name = "fakeram7_64x28"
 model = ["tb/models/fakeram7_64x28.v"]
