@@ -625,3 +625,14 @@ violation count. A dash means the stage did not produce the figure.
      - -
      - -
      - ``make_signoff_37dec57.rst``
+   * - mutant survivors of the base sign-off: two caught by the new slice testbench, the others not shown at their level's pins
+     - c8b86a2
+     - both
+     - bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``mutant_survivors.rst``

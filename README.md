@@ -87,7 +87,7 @@ the commit of the files that ran it, and `runs/runs.rst` lists every run.
 Closed: the specification (with the five cases of the second plan review,
 DR-11 to DR-15) and the credit-cap revision's rules, the model with both
 revisions, the RTL of both levels, the testbench (eleven runs, twelve on the
-credit-cap revision) and a unit bench of the ring bridge, constraints for modes
+credit-cap revision), a slice testbench of two runs and a unit bench of the ring bridge, constraints for modes
 `func` and `shift`, the flow of both levels to GDS with scan stitching, clock
 trees and ECO stages, CI with mutants at both levels (all six steps passed on a clean clone of
 5bf9273 with an empty HOME in 25 minutes, beside a sign-off run), `make signoff`
@@ -155,12 +155,15 @@ Open:
   the next drive strength, the locked legalization), because those scripts are
   inputs of signed-off stages that a change would run again.
 
-Some mutants survive that the pins do not show: at the top the node's busy
-window, the register block's busy flag after a refused access and one saturated
-reload (the bridge's serving flag is caught by the unit bench); in the slice
-the pair-access accept while a write is in progress, the unreachable underflow
-flag, the sweep's active flag at the fixed reset phase and the arbiter's
-iteration-1 hold. A second draw of mutants on the credit-cap revision (seed 2)
+Some mutants survive that the pins of their level do not show
+(`runs/mutant_survivors.rst`): at the top the node's busy window, the register
+block's busy flag after a refused access and one saturated reload (the bridge's
+serving flag is caught by the unit bench); in the slice the pair-access accept
+while a write is in progress and the underflow flag, which only a wrap of the
+21-bit count reaches. The sweep's active flag and the arbiter's iteration-1
+hold need inputs that the top never gives a slice, so the slice testbench
+(`tests/slice`, two runs that both slice configurations use as an extra bench)
+catches them, although an extra bench does not count at a release. A second draw of mutants on the credit-cap revision (seed 2)
 scored 26 of 30, at the bar, with survivors in the ingress class updates. The
 top's region clock buffers share their nets' names, which made the top's SPEF
 ambiguous (STA-1652); the ECO step renames them, and the clock scripts should
