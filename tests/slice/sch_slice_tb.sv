@@ -78,12 +78,11 @@ module sch_slice_tb;
   integer cycle = 0;
   always @(posedge clk) cycle <= cycle + 1;
 
-  // slot timing
-  integer phase_origin = 0;
+  // slot timing, phase 0 in cycle 0
   integer frame_cycle = -1;
 
   function automatic integer phase_of(input integer k);
-    return (k - phase_origin) & 3;
+    return k & 3;
   endfunction
 
   function automatic integer next_phase(input integer from, input integer phase);
