@@ -68,9 +68,9 @@ ARB2, that ``fin_out`` keeps the ARB1 grant, and that the grant pointers moved
 past ``8 + e`` only, so that a later ARB1 with both requests at class 0 picks
 ``24 + e``.
 
-Each mutant was applied by hand to a copy of the RTL outside the repository and
-both runs were built with Verilator 5.046 against it (the bench and the copy as
-in ``designs/sch_slice.json``, ``-O1``). On the RTL as committed both runs pass
+Each mutant was applied by hand to a copy of the RTL outside the repository,
+and the slice testbench was built with Verilator 5.046 from that copy's slice
+files (those of ``designs/sch_slice.json``). On the RTL as committed both runs pass
 (6,749 and 58 cycles, 0.06 s together), and the credit-cap revision's RTL
 (``eco/sch_sweep.patch`` applied) passes both as well. With the mutants:
 
@@ -85,6 +85,21 @@ in ``designs/sch_slice.json``, ``-O1``). On the RTL as committed both runs pass
    the same with EGRESS_INDEX == 1
      BENCH FAIL iteration_hold: gnt_out 00000002000000 after ARB2 in cycle 34: an
      egress granted in ARB1 granted again
+
+The slice's mutants check with the slice testbench (``signoff run
+signoff/sch_slice.toml --only bench,mutants -j 2`` at 6dd12d0) draws the same
+mutants and now catches 28 of 30 and 20 of 20, against 28 and 17 before::
+
+    PASS  bench        14 of 14 items passed, 346 s
+    PASS  mutants      2 of 2 items passed, 907 s
+            note: all: 93.3% by the design's own bench alone, which is what binds at a release
+            note: survivor 5 (all): rtl/sch_slice_cfg.v:34: '~writing' stuck at 1, in the logic of u_cfg.accept
+            note: survivor 15 (all): rtl/sch_ingress.v:161: ingress[4].u_ingress.underflow stuck at 0
+            note: control: 85.0% by the design's own bench alone, which is what binds at a release
+
+Draw 93 fails ``sweep_release``, and draws 102 and 107 fail ``iteration_hold``.
+A release run counts the top-level bench alone, so its figures stay at 28 of 30
+and 17 of 20.
 
 Survivors that the pins do not show
 -----------------------------------
