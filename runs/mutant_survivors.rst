@@ -98,7 +98,10 @@ mutants and now catches 28 of 30 and 20 of 20, against 28 and 17 before::
             note: control: 85.0% by the design's own bench alone, which is what binds at a release
 
 Draw 93 fails ``sweep_release``, and draws 102 and 107 fail ``iteration_hold``.
-A release run counts the top-level bench alone, so its figures stay at 28 of 30
+The credit-cap slice (``signoff run signoff/sch_slice-eco.toml --only
+design,bench,mutants -j 2``, its RTL from ``make eco-rtl``) gives the same 28 of
+30 and 20 of 20, with the same three draws caught by the same runs, in 966 s. A
+release run counts the top-level bench alone, so its figures stay at 28 of 30
 and 17 of 20.
 
 Survivors that the pins do not show
@@ -120,7 +123,9 @@ Slice 15
   exact below 7 and a saturated count is reloaded exactly (see top 101). The
   one way to zero is a wrap: 2,097,152 updates to one pair whose egress has no
   room take the 21-bit count back to 0 with the backlog at 7, and the first grant
-  then sets ``ERROR`` bit 0. That is 8,388,608 cycles of one update a slot, about
+  then sets ``ERROR`` bit 0. The specification does not say what a count beyond
+  2,097,151 cells does, so such a run would test the RTL rather than the
+  specification. That is 8,388,608 cycles of one update a slot, about
   13 minutes of the top-level bench on the RTL (it runs near 11,000 cycles a
   second) and several times that under a mutant, so no run was added.
 
