@@ -34,7 +34,7 @@ No RTL was changed.
      - ``sch_ring_node.v:37``, a held request no longer makes the node busy
      - not shown at the pins
    * - top 98
-     - ``sch_regs.v:141``, ``pair_busy`` set after every access that does not complete one
+     - ``sch_regs.v:141``, ``pair_busy`` set in every cycle in which no pair access completes
      - not shown at the pins
    * - top 101
      - ``sch_ingress.v:297``, pair (45, 2) reloads its backlog at every grant, saturated or not
@@ -132,8 +132,8 @@ Slice 15
 Top 12
   With ``serving`` ignored, the ``clk`` side starts the same access in every
   cycle until ``access_done``. A register access is applied twice and a pair
-  access runs a second read-modify-write of the same word, each writing what the
-  first wrote, so no register and no reply differs. The unit bench of the bridge
+  access is followed by more read-modify-writes of the same word, each writing
+  what the first wrote, so no register and no reply differs. The unit bench of the bridge
   counts the accesses and fails at once::
 
      check failed at 134.4 ns: access started while the one before is in progress
