@@ -119,22 +119,22 @@ Slice 15
   A grant finds the VOQ count at zero only if the count is behind the backlog
   flops. It never is, because an update's read-modify-write has written the
   count within six cycles of the update reaching the slice's pins, and the
-  earliest grant of that cell reads the count eight cycles after it. The backlog flops are
-  exact below 7 and a saturated count is reloaded exactly (see top 101). The
-  one way to zero is a wrap: 2,097,152 updates to one pair whose egress has no
-  room take the 21-bit count back to 0 with the backlog at 7, and the first grant
-  then sets ``ERROR`` bit 0. The specification does not say what a count beyond
-  2,097,151 cells does, so such a run would test the RTL rather than the
-  specification. That is 8,388,608 cycles of one update a slot, about
-  13 minutes of the top-level bench on the RTL (it runs near 11,000 cycles a
-  second) and several times that under a mutant, so no run was added.
+  earliest grant of that cell reads the count eight cycles after it. The
+  backlog flops are exact below 7 and a saturated count is reloaded exactly (see
+  top 101). The one way to zero is a wrap: 2,097,152 updates to one pair whose
+  egress has no room take the 21-bit count back to 0 with the backlog at 7, and
+  the first grant then sets ``ERROR`` bit 0. That takes 8,388,608 cycles of one
+  update a slot, about 13 minutes of the top-level bench on the RTL (it runs
+  near 11,000 cycles a second) and several times that under a mutant. The
+  specification does not say what a count beyond 2,097,151 cells does, so such
+  a run would test the RTL rather than the specification, and none was added.
 
 Top 12
   With ``serving`` ignored, the ``clk`` side starts the same access in every
   cycle until ``access_done``. A register access is applied twice and a pair
   access is followed by more read-modify-writes of the same word, each writing
-  what the first wrote, so no register and no reply differs. The unit bench of the bridge
-  counts the accesses and fails at once::
+  what the first wrote, so no register and no reply differs. The unit bench of
+  the bridge counts the accesses and fails at once::
 
      check failed at 134.4 ns: access started while the one before is in progress
      UNIT FAIL sch_ring_bridge: 474776 failed checks
