@@ -203,6 +203,17 @@ The summary of the second invocation::
    signoff-sch_slice
    make signoff: PASS, all 31 steps passed
 
+Hand-off views
+--------------
+
+``make handoff-CONFIG`` for all four configurations then ran in the same build
+folder, each first calling its layout target (nothing to do) and then writing
+the views, one OpenROAD session a corner: 04:45 to 05:04 for the base slice and
+top, 06:56 to 07:19 for the credit-cap pair. Every LEF, the Liberty at SS, TT and
+FF, the netlists and the SDC of both modes are identical to those written
+earlier from the databases behind the sign-off runs; each SPEF differs only in
+its ``*DATE`` line and the credit-cap slice's GDS compares equal by ``strmcmp``.
+
 What stays unchecked
 --------------------
 

@@ -86,8 +86,10 @@ credit-cap revision), a slice testbench of two runs and a unit bench of the ring
 `func` and `shift`, the flow of both levels to GDS with scan stitching, clock
 trees and ECO stages, CI with mutants at both levels (all six steps passed on a clean clone of
 5bf9273 with an empty HOME in 25 minutes, beside a sign-off run), `make signoff`
-with its steps side by side, `make release`, the hand-off views, and the
-project's own checks. Both revisions are signed off at both levels:
+with its steps side by side, `make release`, the hand-off views (`make handoff`
+for all four configurations in the clean build folder of 37dec57 gave LEF,
+Liberty at SS, TT and FF, netlists and mode SDCs identical to those written from
+the earlier databases), and the project's own checks. Both revisions are signed off at both levels:
 
 - Slice: SIGNOFF PASS, 28 passed (393c1f2); its own checks pass (scan flush
   through 20 chains, four-state reset, floorplan, utilization, Vt mix, IR drop
@@ -129,9 +131,6 @@ Open:
 - The credit-cap top has no [frozen] table: sign-off's frozen check refuses a
   start that is the layout itself, and `make check-ecorev-layout` compares the
   two databases instead.
-- Hand-off views (`make handoff`, `HANDOFF_BUILD=0`) are built for all four
-  configurations from their final databases; `make handoff` with the layout
-  targets has not run from a clean checkout.
 - `make signoff`'s memory plan: four flat timing sessions beside the slice's
   ECO route and the top's sign-off once ran the machine out of memory, and the
   kernel killed the route twice (they now run two at a time). In the clean run
