@@ -214,6 +214,48 @@ FF, the netlists and the SDC of both modes are identical to those written
 earlier from the databases behind the sign-off runs; each SPEF differs only in
 its ``*DATE`` line and the credit-cap slice's GDS compares equal by ``strmcmp``.
 
+Release runs
+------------
+
+``make release`` started on the same build folder at about 06:55, the four
+``signoff run --release`` runs side by side at 3 threads each. The machine was
+shut down before any of them ended, and the build folder went with it, so the
+release bars never judged the clean run's own databases. The release verdicts
+that the README gives are those of the earlier ``make release-CONFIG`` runs
+(``release_1_0.rst`` and ``eco_closure.rst``), whose databases the clean run
+reproduced exactly. Running them again needs the whole build first.
+
+CI on the final files
+---------------------
+
+CI then ran on a clean clone of 4abf58d, which adds the slice testbench as an
+extra bench of both slice configurations, with an empty HOME and nothing else
+on the machine. All six steps passed in 1,388 s::
+
+   ci passed: unit-bench unit-bench-broken ci-bench-top ci-bench-slice ci-flow ci-early
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - lines
+     - branches
+     - mutants
+     - control mutants
+     - mutants check
+   * - slice
+     - 100 %
+     - 100 %
+     - 28 of 30
+     - 20 of 20
+     - 562 s
+   * - top
+     - 99.4 %
+     - 99.3 %
+     - 29 of 30
+     - 17 of 20
+     - 1,173 s
+
 What stays unchecked
 --------------------
 

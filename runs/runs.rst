@@ -658,3 +658,14 @@ violation count. A dash means the stage did not produce the figure.
      - -
      - -
      - ``mutant_survivors.rst``
+   * - CI on a clean clone with an empty HOME, the slice testbench as an extra bench: all six steps passed, 1,388 s (14:16 to 14:40 UTC); slice mutants 28 of 30 and 20 of 20, top 29 of 30 and 17 of 20
+     - 4abf58d
+     - both
+     - CI
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``make_signoff_37dec57.rst``

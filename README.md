@@ -29,7 +29,11 @@ must (`runs/make_signoff_37dec57.rst`). The run spanned two sessions: it
 started at 22:36 UTC and `make signoff-resume` finished it from 04:39 to 06:54,
 keeping the 23 verdicts that had passed. Its four sign-off runs had no lock to
 compare, because the clone stood away from the project's folder, and `signoff
-lock` passes for the same locked files. `make release` on that build folder is running as this is written.
+lock` passes for the same locked files. `make release` then started on that
+build folder, but the machine was shut down with its four runs in flight and the
+build folder was lost with it, so no release run judged the clean run's own
+databases. The release verdicts in the table come from the earlier `make
+release-CONFIG` runs on the databases that the clean run reproduced exactly.
 
 The run rebuilt exactly the layouts that had been signed off step by step
 before it (identical final DEF and netlists, GDS equal by `strmcmp`, SPEF equal
@@ -121,6 +125,10 @@ resizes every driver within 5 % of its own limit (`runs/release_1_0.rst`).
 
 Open:
 
+- `signoff run --release` has not run on the clean run's own build folder (see
+  above). Repeating it means the whole build again (about 6 h 30 min) and then
+  the four release runs (about 1 h 30 min side by side), more than one session
+  holds, so it stays open.
 - The clean run of 37dec57 needed two sessions and three invocations: its
   longest chain at the committed thread counts (the slice, the top with both
   ECO rounds, the credit-cap top's sign-off) takes about 6 h 30 min to 7 h,
@@ -175,11 +183,12 @@ its broken twin, the slice flow through global placement with its gate
 (unconstrained endpoints, unmatched constraints, illegal macros, open supplies)
 and the floorplan check with its broken case, and `signoff run --early` on both
 levels. The two bench runs and the flow run side by side on 5, 5 and 4 cores,
-and CI ends with the list of steps that passed. A clean clone of 5bf9273 with
-an empty HOME passed all six steps in 1,518 s (25 minutes) while the credit-cap
-top's sign-off ran beside it at 9 threads (`runs/eco_closure.rst`); earlier
-clean clones took 20 to 24 minutes, the top's mutants (19 minutes) being the
-longest step.
+and CI ends with the list of steps that passed. A clean clone of 4abf58d with
+an empty HOME, on an otherwise idle machine, passed all six steps in 1,388 s
+(23 minutes), with the slice's mutants at 28 of 30 and 20 of 20 now that the
+slice testbench runs as an extra bench, and the top's at 29 of 30 and 17 of 20.
+The top's mutants (1,173 s) are the longest step. Earlier clean clones took 20
+to 25 minutes (`runs/runs.rst`).
 
 ## Build
 
