@@ -166,3 +166,70 @@ Top 101
 The top-level bench's runs and figures are unchanged. The slice configuration's
 ``bench`` check runs only the top-level bench, so the slice testbench shows up in
 its mutants and coverage checks.
+
+Second draw on the credit-cap slice
+-----------------------------------
+
+``signoff run signoff/sch_slice-eco.toml --only design,bench,mutants --seed 2``
+left six survivors, all in ``sch_ingress``::
+
+    note: survivor 0 (all): build/eco/rtl/sch_ingress.v:267: '~rst_n' stuck at 0, in the logic of ingress[0].u_ingress.u_state_gate.enable
+    note: survivor 9 (all): build/eco/rtl/sch_ingress.v:298: bit 3 of a constant inverted in 'credit_write_output == OUTPUT', in the logic of ingress[1].u_ingress.pair[36].credit_here
+    note: survivor 15 (all): build/eco/rtl/sch_ingress.v:323: the value after 'urgency <= written_class;' stuck at 0, in the logic of ingress[4].u_ingress.pair[10].urgency
+    note: survivor 24 (all): build/eco/rtl/sch_ingress.v:297: ingress[1].u_ingress.pair[0].saturated stuck at 1 in 'voq_here && voq_write_grant && saturated'
+    note: survivor 94 (control): build/eco/rtl/sch_ingress.v:323: ingress[0].u_ingress.written_class stuck at 0 in 'urgency <= written_class;', in the logic of ingress[0].u_ingress.pair[13].urgency
+    note: survivor 100 (control): build/eco/rtl/sch_ingress.v:298: 'credit_write_output == OUTPUT' stuck at 0, in the logic of ingress[6].u_ingress.pair[26].credit_here
+
+We added two runs to the slice testbench. ``class_update`` writes a reservation
+to every pair, lets the sweep of frame 1 bring each credit up to it, and then
+holds a matched mask that leaves one output eligible at a time, with one update
+per ingress. Each nomination must name that output with the class of its credit.
+``backlog_reset`` leaves one cell in one pair of each ingress, holds ``rst_n``
+low with no update, grant or access, and checks that no ingress nominates in
+the 64 cycles after the release and that a new update is nominated at once.
+
+Each mutant was applied by hand to a copy of ``build/eco/rtl`` outside the
+repository (an index parameter on ``sch_ingress`` limits it to the drawn
+ingress and pair) and built with Verilator 5.046. On the committed RTL of both
+revisions all four runs pass (6,749, 58, 5,139 and 129 cycles). With the mutants:
+
+.. code-block:: none
+
+   draw 0   BENCH FAIL backlog_reset: ingress 0 nominates output 5 in cycle 43, 2 cycles after a reset that cleared every backlog
+   draw 15  BENCH FAIL class_update: ingress 4 nominates output 10 class 0 in cycle 4235, expected output 10 class 1
+   draw 94  BENCH FAIL class_update: ingress 0 nominates output 13 class 0 in cycle 4307, expected output 13 class 1
+   draw 100 BENCH FAIL class_update: ingress 6 nominates output 26 class 0 in cycle 4619, expected output 26 class 1
+   draw 9   all four runs pass
+   draw 24  all four runs pass
+
+The same command with the new runs in gives::
+
+    PASS  mutants      2 of 2 items passed, 544 s
+            note: survivor 9 (all): build/eco/rtl/sch_ingress.v:298: bit 3 of a constant inverted in 'credit_write_output == OUTPUT', ...
+            note: survivor 24 (all): build/eco/rtl/sch_ingress.v:297: ingress[1].u_ingress.pair[0].saturated stuck at 1 ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed 2, credit-cap slice
+     - all
+     - control
+   * - before
+     - 26 of 30
+     - 18 of 20
+   * - with ``class_update`` and ``backlog_reset``
+     - 28 of 30
+     - 20 of 20
+
+Draw 9 makes pair (1, 36) take its class from the credit writes of pair
+(1, 44). The pins can show it, but not through ``class_update`` as written.
+``URGENCY_CLASSES`` is 2, so every positive credit is class 1, and both pairs
+end at class 1. A run that leaves (1, 44) at class 0 while (1, 36) has credit
+would catch it. That run was not written, so draw 9 is open.
+
+Draw 24 reloads the backlog of pair (1, 0) at every grant write, saturated or
+not. As for top 101, the reload value equals the backlog whenever the backlog
+is below 7, so the pins do not show it.
+
+Not run: the seed-1 draw and coverage of the credit-cap slice, and the base
+slice's coverage and mutants with the new runs in. Their figures are unchecked.

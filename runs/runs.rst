@@ -658,3 +658,14 @@ violation count. A dash means the stage did not produce the figure.
      - -
      - -
      - ``mutant_survivors.rst``
+   * - mutant survivors of the credit-cap slice, seed 2: four caught by two new slice runs, one open, one not shown at the pins
+     - mutant-tests-2
+     - credit-cap
+     - bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``mutant_survivors.rst``

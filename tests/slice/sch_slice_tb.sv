@@ -233,6 +233,131 @@ module sch_slice_tb;
                        24 + e));
   endtask
 
+
+  function automatic integer reservation_of(input integer ingress, input integer output_index);
+    case ((ingress + output_index) % 3)
+      0: return 20;
+      1: return 300;
+      default: return 2000;
+    endcase
+  endfunction
+
+  function automatic integer class_of(input integer credit);
+    integer b;
+    if (credit <= 0)
+      return 0;
+    b = 14;
+    while (credit[b] == 1'b0)
+      b = b - 1;
+    return 1 + (b * (CLASSES - 1)) / 15;
+  endfunction
+
+  // Every pair's urgency follows its own credit writes. The sweep of frame 1 brings each credit to
+  // its reservation, and the mask then leaves one output eligible at a time, so each nomination
+  // shows that pair's class.
+  task automatic run_class_update();
+    integer release_cycle;
+    integer frame;
+    integer i;
+    integer o;
+    integer k;
+    integer start;
+    reg [7:0] seen;
+    reg [27:0] word;
+    reg [NOM_OUT_BITS-1:0] nomination;
+    reset_slice(6, 1, release_cycle);
+    for (i = 0; i < 8; i = i + 1)
+      for (o = 0; o < 48; o = o + 1)
+        pair_access(1'b1, i[2:0], o[5:0], reservation_of(i, o), word);
+
+    // sweep of frame 1
+    frame = next_phase(cycle + 4, 0);
+    frame_cycle = frame;
+    wait_cycle(frame + 4 * SWEEP_SLOTS + 8);
+    for (i = 0; i < 8; i = i + 1)
+      expect_credit(i[2:0], 6'd47, reservation_of(i, 47), reservation_of(i, 47), "after the sweep of frame 1");
+
+    // one eligible output at a time
+    for (o = 0; o < 48; o = o + 1) begin
+      start = next_phase(cycle + 1, 0);
+      wait_cycle(start);
+      gnt_in = {~(48'd1 << o), 8'd0};
+      for (i = 0; i < 8; i = i + 1)
+        occ_in[7*i +: 7] = {1'b1, o[5:0]};
+      @(negedge clk);
+      occ_in = 56'd0;
+      seen = 8'd0;
+      for (k = 12; k < 24; k = k + 1) begin
+        wait_cycle(start + k);
+        for (i = 0; i < 8; i = i + 1) begin
+          nomination = nom_out[NOM_OUT_BITS*i +: NOM_OUT_BITS];
+          if (nomination[NOM_OUT_BITS-1]) begin
+            seen[i] = 1'b1;
+            if (nomination[CB +: 6] != o || nomination[CB-1:0] != class_of(reservation_of(i, o)))
+              fail($sformatf("ingress %0d nominates output %0d class %0d in cycle %0d, expected output %0d class %0d", i,
+                             nomination[CB +: 6], nomination[CB-1:0], cycle, o, class_of(reservation_of(i, o))));
+          end
+        end
+      end
+      if (seen != 8'hff)
+        fail($sformatf("ingresses %b made no nomination for output %0d", ~seen, o));
+    end
+    gnt_in = 56'd0;
+  endtask
+
+  // ingress p nominates output first + p within 16 cycles of its update
+  task automatic expect_nominations(input integer first);
+    integer i;
+    integer k;
+    reg [7:0] seen;
+    seen = 8'd0;
+    for (k = 0; k < 16; k = k + 1) begin
+      @(negedge clk);
+      for (i = 0; i < 8; i = i + 1)
+        if (nom_out[NOM_OUT_BITS*i + NOM_OUT_BITS - 1] === 1'b1) begin
+          seen[i] = 1'b1;
+          if (nom_out[NOM_OUT_BITS*i + CB +: 6] != first + i)
+            fail($sformatf("ingress %0d nominates output %0d in cycle %0d, expected %0d", i,
+                           nom_out[NOM_OUT_BITS*i + CB +: 6], cycle, first + i));
+        end
+    end
+    if (seen != 8'hff)
+      fail($sformatf("ingresses %b made no nomination after their updates", ~seen));
+  endtask
+
+  // A clk reset clears every backlog count, so the slice nominates nothing after the release until
+  // a new update arrives. The reset is held with no update, grant or access, which leaves the pair
+  // state's clock gates open only through the reset term.
+  task automatic run_backlog_reset();
+    integer release_cycle;
+    integer i;
+    integer k;
+    reset_slice(6, 1, release_cycle);
+    wait_cycle(release_cycle + 4);
+    for (i = 0; i < 8; i = i + 1)
+      occ_in[7*i +: 7] = {1'b1, 6'd5 + i[5:0]};
+    @(negedge clk);
+    occ_in = 56'd0;
+    expect_nominations(5);
+
+    // reset with backlog held
+    reset_slice(6, 1, release_cycle);
+    for (k = 0; k < 64; k = k + 1) begin
+      wait_cycle(release_cycle + k);
+      for (i = 0; i < 8; i = i + 1)
+        if (nom_out[NOM_OUT_BITS*i + NOM_OUT_BITS - 1] !== 1'b0)
+          fail($sformatf("ingress %0d nominates output %0d in cycle %0d, %0d cycles after a reset that cleared every backlog",
+                         i, nom_out[NOM_OUT_BITS*i + CB +: 6], cycle, k));
+    end
+
+    // a new update is taken at once
+    for (i = 0; i < 8; i = i + 1)
+      occ_in[7*i +: 7] = {1'b1, 6'd20 + i[5:0]};
+    @(negedge clk);
+    occ_in = 56'd0;
+    expect_nominations(20);
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
       $display("BENCH FAIL: no +test=NAME given");
@@ -242,6 +367,8 @@ module sch_slice_tb;
     case (test_name)
       "sweep_release": run_sweep_release();
       "iteration_hold": run_iteration_hold();
+      "class_update": run_class_update();
+      "backlog_reset": run_backlog_reset();
       default: fail("unknown test");
     endcase
     repeat (8) @(negedge clk);

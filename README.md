@@ -151,7 +151,8 @@ while a write is in progress and the underflow flag, which only a wrap of the
 hold need inputs that the top never gives a slice, so the slice testbench
 (`tests/slice`, two runs that both slice configurations use as an extra bench)
 catches them, although an extra bench does not count at a release. A second draw of mutants on the credit-cap revision (seed 2)
-scored 26 of 30, at the bar, with survivors in the ingress class updates. The
+catches 28 of 30 and 20 of 20 with two more slice runs, against 26 and 18
+before. One survivor in the ingress class updates is still open. The
 top's region clock buffers share their nets' names, which made the top's SPEF
 ambiguous (STA-1652); the ECO step renames them, and the clock scripts should
 name them apart at the next rebuild. Figures on SRAM paths and
