@@ -669,3 +669,14 @@ violation count. A dash means the stage did not produce the figure.
      - -
      - -
      - ``make_signoff_37dec57.rst``
+   * - mutant survivors of the credit-cap slice, seed 2: four caught by two new slice runs (26 to 28 of 30, 18 to 20 of 20), one open, one not shown at the pins
+     - 55c64b8
+     - slice
+     - credit-cap ECO
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``mutant_survivors.rst``
