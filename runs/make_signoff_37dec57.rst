@@ -256,6 +256,10 @@ on the machine. All six steps passed in 1,388 s::
      - 17 of 20
      - 1,173 s
 
+A second clean clone, of 72318f9, whose slice testbench adds the runs
+``class_update`` and ``backlog_reset``, passed the same six steps in 1,128 s with
+the same scores (slice mutants check 451 s, top 1,058 s).
+
 What stays unchecked
 --------------------
 

@@ -680,3 +680,14 @@ violation count. A dash means the stage did not produce the figure.
      - -
      - -
      - ``mutant_survivors.rst``
+   * - CI on a clean clone with an empty HOME, four slice testbench runs: all six steps passed, 1,128 s (16:22 to 16:41 UTC); slice mutants 28 of 30 and 20 of 20, top 29 of 30 and 17 of 20
+     - 72318f9
+     - both
+     - CI
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``make_signoff_37dec57.rst``

@@ -184,12 +184,12 @@ its broken twin, the slice flow through global placement with its gate
 (unconstrained endpoints, unmatched constraints, illegal macros, open supplies)
 and the floorplan check with its broken case, and `signoff run --early` on both
 levels. The two bench runs and the flow run side by side on 5, 5 and 4 cores,
-and CI ends with the list of steps that passed. A clean clone of 4abf58d with
-an empty HOME, on an otherwise idle machine, passed all six steps in 1,388 s
-(23 minutes), with the slice's mutants at 28 of 30 and 20 of 20 now that the
-slice testbench runs as an extra bench, and the top's at 29 of 30 and 17 of 20.
-The top's mutants (1,173 s) are the longest step. Earlier clean clones took 20
-to 25 minutes (`runs/runs.rst`).
+and CI ends with the list of steps that passed. A clean clone of 72318f9, whose
+slice testbench has four runs, passed all six steps with an empty HOME on an
+otherwise idle machine in 1,128 s (19 minutes), with the slice's mutants at 28
+of 30 and 20 of 20 and the top's at 29 of 30 and 17 of 20. The top's mutants
+(1,058 s) are the longest step. A clean clone of 4abf58d took 1,388 s and
+earlier ones 20 to 25 minutes (`runs/runs.rst`).
 
 ## Build
 
