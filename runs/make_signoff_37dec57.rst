@@ -25,8 +25,8 @@ What the run showed
   3 threads here and at more before: the routes repeat exactly.
 - The slice's whole ``signoff run --record`` gave SIGNOFF PASS, 27 passed, and
   wrote the 14 figures of ``runs/signoff.csv`` unchanged (setup +10.5 ps at SS,
-  hold +13.3 ps at FF). Its lock check was not applicable here (``there is no
-  ../shared/lock, so nothing was compared``), because the clone stood in a
+  hold +13.3 ps at FF). Its lock check was not applicable here, since the
+  command found no locked limits to compare beside the clone, which stood in a
   folder of its own, away from the project's; ``signoff lock`` from the
   project's folder, whose locked files equal the clone's, gives ``LOCK PASS``
   (0 of 4 locked files changed). The release runs had 28 passed with the lock.
