@@ -290,6 +290,16 @@ check-ecorev-layout-broken:
 	  ECOREV_BASE_ODB=$(TOP_WORK)/results/asap7/lucuma_sch/eco/6_final.odb
 	@echo "check-ecorev-layout-broken: PASS (the broken case fails)"
 
+# Flat timing of the credit-cap revision: the revision's slice and top, final netlists and
+# extracted parasitics, in the same four sessions as the base's.
+.PHONY: flat-timing-eco
+FLAT_ECO_WORK ?= $(CURDIR)/build/flat_timing_eco
+flat-timing-eco:
+	$(MAKE) --no-print-directory flat-timing FLAT_STAGE=final FLAT_WORK=$(FLAT_ECO_WORK) FLAT_RESULTS=$(FLAT_ECO_WORK) \
+	  FLAT_SLICE_NETLIST=$(SLICE_WORK)/results/asap7/sch_slice/eco_metal/6_final.v \
+	  FLAT_SLICE_SPEF=$(SLICE_WORK)/results/asap7/sch_slice/eco_metal/6_final.spef \
+	  FLAT_TOP_NETLIST=$(dir $(ECOREV_ODB))6_final.v FLAT_TOP_SPEF=$(dir $(ECOREV_ODB))6_final.spef
+
 # GDS layers of the credit-cap revision
 
 # The revision's slice GDS is compared with the base slice's layer by layer, and it passes when

@@ -15,7 +15,7 @@ SIGNOFF_CONFIGS = signoff/sch_slice.toml signoff/lucuma_sch.toml $(ECO_CONFIGS)
 SIGNOFF_CHECKS = $(foreach check,scan-flush reset-x ir-drop check-final, \
   $(foreach level,sch_slice lucuma_sch,$(check)@$(level) $(check)-broken@$(level))) \
   flat-timing flat-timing-broken check-floorplan check-floorplan-broken reserve-fill-broken \
-  $(if $(ECO_TARGETS),check-ecorev-layout check-ecorev-layout-broken)
+  $(if $(ECO_TARGETS),check-ecorev-layout check-ecorev-layout-broken gds-layers gds-layers-broken flat-timing-eco)
 
 config_name = $(basename $(notdir $(1)))
 SIGNOFF_KEYS = $(SIGNOFF_BUILDS) $(foreach config,$(SIGNOFF_CONFIGS),signoff-$(call config_name,$(config))) \
@@ -64,6 +64,9 @@ $(foreach check,$(slice_checks),$(eval signoff_after_$(check) = slice-final))
 $(foreach check,$(top_checks),$(eval signoff_after_$(check) = $(TOP_FINAL_TARGET)))
 signoff_after_check-ecorev-layout = top-ecorev
 signoff_after_check-ecorev-layout-broken = top-ecorev
+signoff_after_gds-layers = slice-eco-final
+signoff_after_gds-layers-broken = slice-eco-final
+signoff_after_flat-timing-eco = top-ecorev
 # The IR check takes a level's cell power from that level's sign-off run, and the top's adds
 # the slice's own drop.
 signoff_after_ir-drop@sch_slice += signoff-sch_slice
@@ -91,6 +94,7 @@ $(foreach check,$(SIGNOFF_CHECKS),$(eval signoff_command_$(check) = $(if $(filte
 # killed the route. In make signoff they run two at a time.
 SIGNOFF_FLAT_JOBS ?= 2
 signoff_command_flat-timing += FLAT_JOBS=$(SIGNOFF_FLAT_JOBS)
+signoff_command_flat-timing-eco += FLAT_JOBS=$(SIGNOFF_FLAT_JOBS)
 
 # One step: its output goes to KEY.log and its exit status to KEY.status. A step whose build
 # failed does not run and fails too, so that no step rebuilds what another builds beside it; a

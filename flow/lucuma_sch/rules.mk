@@ -27,8 +27,10 @@ SLICE_VIEW_ODB = $(SLICE_RESULTS)/$(SLICE_VIEW_SOURCE).odb
 SLICE_VIEW_SPEF = $(wildcard $(SLICE_RESULTS)/$(SLICE_VIEW_SOURCE).spef)
 SLICE_VIEW_FILES = $(SLICE_VIEWS)/sch_slice.lef $(foreach corner,slow typical fast,$(SLICE_VIEWS)/sch_slice_$(corner).lib)
 
+# the settings files that the slice's config.mk reads; the credit-cap ECO's eco.mk is not one
+SLICE_VIEW_SETTINGS = rtl.mk cts.mk route.mk final.mk
 VIEWS_HASH := $(call content_hash,$(TOP_FLOW)/slice_abstract.tcl $(CURDIR)/flow/common/abstract.tcl $(SLICE_SDC) $(SLICE_CONFIG) \
-  $(wildcard $(SLICE_FLOW)/*.mk $(SLICE_FLOW)/parasitics.tcl) $(SLICE_VIEW_ODB) $(SLICE_VIEW_SPEF), \
+  $(addprefix $(SLICE_FLOW)/,$(SLICE_VIEW_SETTINGS) parasitics.tcl) $(SLICE_VIEW_ODB) $(SLICE_VIEW_SPEF), \
   $(SLICE_VIEW_SOURCE) $(SLICE_VIEWS))
 VIEWS_STAMP = $(SLICE_VIEWS)/stamps/views-$(VIEWS_HASH)
 
