@@ -30,18 +30,36 @@ foreach name [read_names $::env(ECO_CHANGED_NETS)] {
   dict set changed $name 1
 }
 
-# Neighbours released by an earlier round lose their wires and are routed with the changed nets.
+# Neighbours released by an earlier round are signal nets here, routed with the changed nets.
 set released {}
 foreach name [read_names $::env(ECO_RELEASED_NETS)] {
   set net [$block findNet $name]
   if {$net eq "NULL" || [$net isSpecial]} {
     error "eco_held_route: released net $name is not a signal net of the ECO database"
   }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
   dict set released $name 1
   dict set changed $name 1
+}
+
+# From the second round on, the changed nets and the neighbours released before start from the
+# wires of the round before, and a neighbour released by that round from its own base wires. The
+# router keeps wires that break no rule, so each round only repairs what the last left.
+set started 0
+if {[info exists ::env(ECO_START_WIRES)] && [file exists $::env(ECO_START_WIRES)]} {
+  set channel [open $::env(ECO_START_WIRES)]
+  while {[gets $channel line] >= 0} {
+    lassign $line name ops
+    if {![dict exists $changed $name]} {
+      error "eco_held_route: the start wires hold $name, which is neither changed nor released"
+    }
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    build_wire $net $ops
+    incr started
+  }
+  close $channel
 }
 
 # held nets
@@ -78,7 +96,7 @@ foreach net [$block getNets] {
   dict set held [$net getName] 1
 }
 utl::report "ECO route: [dict size $held] nets held, [dict size $changed] to route\
-  ([dict size $released] of them released neighbours)"
+  ([dict size $released] of them released neighbours, $started starting from the last round's wires)"
 if {[llength $unrouted] > 0} {
   utl::report "ECO route: warning, [llength $unrouted] held nets had no wires: [lrange $unrouted 0 9]"
 }
@@ -88,7 +106,20 @@ source $::env(PLATFORM_DIR)/fastroute.tcl
 if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)]} {
   source $::env(PRE_GLOBAL_ROUTE_TCL)
 }
+# The global router gives no guides to a net that has wires, so the routed nets' wires stand
+# aside while it runs.
+set start_ops {}
+dict for {name -} $changed {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    dict set start_ops $name [wire_ops $net]
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_held.rpt
+dict for {name ops} $start_ops {
+  build_wire [$block findNet $name] $ops
+}
 
 set drc_report $::env(ECO_ROUTE_DRC)
 set route_args [list -output_drc $drc_report -verbose 1]
@@ -98,7 +129,14 @@ append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 detailed_route {*}$route_args
 set violations [drt::detailed_route_num_drvs]
-utl::report "ECO route: $violations routing violations"
+set kept 0
+dict for {name ops} $start_ops {
+  if {[wire_ops [$block findNet $name]] eq $ops} {
+    incr kept
+  }
+}
+utl::report "ECO route: $violations routing violations; $kept of the [dict size $start_ops] nets that\
+  started with wires kept them"
 
 set open {}
 dict for {name -} $changed {

@@ -23,10 +23,16 @@ ORFS_SLICE_ECO = $(ORFS_SLICE) FLOW_VARIANT=eco_metal
 # and the bit-7 rebuild, whose hops between spares spread over the reserve set the slack.
 ECO_UPSIZE_CELLS = a_n7 ge7 ge7_6_n ge7_4 ge11_8 ge3_2_n ge11_10_n ge9_8_n ge5_4_n gt7_0
 ECO_DRIVE_REACH = 8
-# Rounds of the held-wire route. Each round after the first also routes the held neighbours that
-# the one before left in a violation. A round's violations settled by the fifth pass, and the
-# router's own 64 passes on the whole slice took half an hour more without a change.
-ECO_ROUTE_ROUNDS = 4
+# Rounds of the held-wire route. The router does not hold its wires to corner and end-of-line
+# spacing against the special wires that stand in for held nets, so after each round its own
+# checker reads the routed area with every net a signal net again. A held neighbour in a
+# violation with a routed net is released, and the next round starts from the last round's wires
+# and the neighbours' own, which the router keeps where they break no rule. The stage stops when
+# no neighbour is left to release; violations within one routed net, or between two routed ones,
+# are counted in 7_3_check_status.txt and left to sign-off's routing check. A round's violations
+# settled by the fifth pass, and the router's own 64 passes on the whole slice took half an hour
+# more without a change.
+ECO_ROUTE_ROUNDS = 6
 ECO_ROUTE_ITERATIONS = 16
 
 # The stamps hash the patched RTL, the ECO netlist and the routed base as they are once built,
@@ -70,26 +76,35 @@ $(SLICE_ECO_METAL_STAMP): | $(SLICE_ECO_SYNTH_STAMP)
 	  ECO_CHANGED_NETS=$(SLICE_ECO_FINAL_RESULTS)/7_1_changed_nets.txt \
 	  ECO_SPARE_MAP=$(SLICE_ECO_REPORTS)/7_1_spare_map.txt
 	touch $(SLICE_ECO_FINAL_RESULTS)/7_2_released_nets.txt
+	rm -f $(SLICE_ECO_FINAL_RESULTS)/7_2_start_wires.txt
 	for round in `seq $(ECO_ROUTE_ROUNDS)`; do \
 	  $(ORFS_SLICE_ECO) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_held_route.tcl \
 	    RUN_LOG_NAME_STEM=7_2_eco_held_route_$$round DETAILED_ROUTE_END_ITERATION=$(ECO_ROUTE_ITERATIONS) \
 	    ECO_ROUTE_DEF=$(SLICE_ECO_FINAL_RESULTS)/7_1_eco_metal.def \
 	    ECO_CHANGED_NETS=$(SLICE_ECO_FINAL_RESULTS)/7_1_changed_nets.txt \
 	    ECO_RELEASED_NETS=$(SLICE_ECO_FINAL_RESULTS)/7_2_released_nets.txt \
+	    ECO_START_WIRES=$(SLICE_ECO_FINAL_RESULTS)/7_2_start_wires.txt \
 	    ECO_RELEASE_NEXT=$(SLICE_ECO_FINAL_RESULTS)/7_2_release_next.txt \
 	    ECO_ROUTE_DRC=$(SLICE_ECO_REPORTS)/7_2_eco_route_drc_$$round.rpt \
 	    ECO_ROUTED_WIRES=$(SLICE_ECO_FINAL_RESULTS)/7_2_eco_wires.txt \
 	    ECO_ROUTE_STATUS=$(SLICE_ECO_FINAL_RESULTS)/7_2_route_status.txt || exit 1; \
-	  grep -q "^violations 0 " $(SLICE_ECO_FINAL_RESULTS)/7_2_route_status.txt && break; \
+	  $(ORFS_SLICE_ECO) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_wire_load.tcl \
+	    RUN_LOG_NAME_STEM=7_3_eco_wire_load_$$round \
+	    ECO_INPUT=$(SLICE_ECO_FINAL_RESULTS)/7_1_eco_metal.odb ECO_ROUTED_WIRES=$(SLICE_ECO_FINAL_RESULTS)/7_2_eco_wires.txt \
+	    ECO_CHANGED_NETS=$(SLICE_ECO_FINAL_RESULTS)/7_1_changed_nets.txt \
+	    ECO_RELEASED_NETS=$(SLICE_ECO_FINAL_RESULTS)/7_2_released_nets.txt \
+	    ECO_RELEASE_NEXT=$(SLICE_ECO_FINAL_RESULTS)/7_2_release_next.txt \
+	    ECO_CHECK_DRC=$(SLICE_ECO_REPORTS)/7_3_eco_check_drc_$$round.rpt \
+	    ECO_CHECK_STATUS=$(SLICE_ECO_FINAL_RESULTS)/7_3_check_status.txt \
+	    ECO_OUTPUT=$(SLICE_ECO_FINAL_RESULTS)/6_1_fill.odb || exit 1; \
+	  grep -q "^violations 0 " $(SLICE_ECO_FINAL_RESULTS)/7_3_check_status.txt && break; \
 	  cmp -s $(SLICE_ECO_FINAL_RESULTS)/7_2_released_nets.txt $(SLICE_ECO_FINAL_RESULTS)/7_2_release_next.txt && break; \
 	  cp $(SLICE_ECO_FINAL_RESULTS)/7_2_release_next.txt $(SLICE_ECO_FINAL_RESULTS)/7_2_released_nets.txt; \
+	  cp $(SLICE_ECO_FINAL_RESULTS)/7_2_eco_wires.txt $(SLICE_ECO_FINAL_RESULTS)/7_2_start_wires.txt; \
 	done
-	@grep -q "^violations 0 " $(SLICE_ECO_FINAL_RESULTS)/7_2_route_status.txt || \
-	  { echo "slice-eco-final: the held-wire route left `cat $(SLICE_ECO_FINAL_RESULTS)/7_2_route_status.txt`"; exit 1; }
-	$(ORFS_SLICE_ECO) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_wire_load.tcl RUN_LOG_NAME_STEM=7_3_eco_wire_load \
-	  ECO_INPUT=$(SLICE_ECO_FINAL_RESULTS)/7_1_eco_metal.odb ECO_ROUTED_WIRES=$(SLICE_ECO_FINAL_RESULTS)/7_2_eco_wires.txt \
-	  ECO_RELEASED_NETS=$(SLICE_ECO_FINAL_RESULTS)/7_2_released_nets.txt \
-	  ECO_OUTPUT=$(SLICE_ECO_FINAL_RESULTS)/6_1_fill.odb
+	@grep -q " blocking 0 " $(SLICE_ECO_FINAL_RESULTS)/7_3_check_status.txt || \
+	  { echo "slice-eco-final: the held-wire route left `cat $(SLICE_ECO_FINAL_RESULTS)/7_3_check_status.txt`"; exit 1; }
+	@echo "slice-eco-final: the held-wire route ended with `cat $(SLICE_ECO_FINAL_RESULTS)/7_3_check_status.txt`"
 	$(MAKE) --no-print-directory slice-eco-sdc
 	cp $(SLICE_RESULTS)/scan_chains.txt $(SLICE_ECO_FINAL_RESULTS)/
 	$(ORFS_SLICE_ECO) do-6_report
