@@ -159,8 +159,12 @@ slice-route-image: $(ROUTE_STAMP)
 # the credit-cap slice in metal only (variant eco_metal)
 .PHONY: slice-eco-image
 slice-eco-image:
+	cat $(SLICE_ECO_FINAL_RESULTS)/7_1_changed_nets.txt $(SLICE_ECO_FINAL_RESULTS)/7_2_released_nets.txt \
+	  > $(SLICE_WORK)/eco_image_nets.txt
 	$(ORFS_SLICE) FLOW_VARIANT=eco_metal run RUN_SCRIPT=$(CURDIR)/flow/common/save_layout.tcl \
-	  RUN_LOG_NAME_STEM=7_9_image IMAGE_ODB=6_final.odb IMAGE_ROUTING=1 IMAGE_FILE=$(CURDIR)/runs/sch_slice_eco_route.png
+	  RUN_LOG_NAME_STEM=7_9_image IMAGE_ODB=6_final.odb IMAGE_ROUTING=1 IMAGE_FILE=$(CURDIR)/runs/sch_slice_eco_route.png \
+	  IMAGE_ONLY_NETS=$(SLICE_WORK)/eco_image_nets.txt
+	rm -f $(SLICE_WORK)/eco_image_nets.txt
 
 # Placement wire estimates against extraction on the routed slice, signal and clock nets
 RC_DIR = $(SLICE_WORK)/rc_correlation

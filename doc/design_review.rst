@@ -202,7 +202,10 @@ Release 1.1 plan
        sign-off SDC.
      - ``runs/spare_trial.rst`` (the trial, before and after at SS and FF);
        ``SWEEP_SETUP_MARGIN`` in the slice's clock tree settings; the base's
-       slack on those paths in the revision's run record
+       slack on those paths in the revision's run record (``runs/eco_metal.rst``:
+       the real spares lost 83.3 ps, more than the trial's 24.1 ps, and the base
+       kept 95.3 ps, 8.0 ps short of that loss plus 20 ps; the revision still
+       meets setup by 10.4 ps at SS)
    * - RR-2
      - high
      - A change to the base RTL of ``sch_sweep`` breaks the context of the frozen

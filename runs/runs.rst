@@ -768,3 +768,25 @@ violation count. A dash means the stage did not produce the figure.
      - 0
      - 2,543
      - ``release_1_1_base.rst``
+   * - credit-cap slice in metal only, route rounds with the router's checker on the database (71, 16, 6, 4 violations with routed nets; 65 neighbours released, 200 nets rerouted): SIGNOFF PASS, 29 passed; gds-layers PASS (M1 to M6, V1 to V5)
+     - cb4562e
+     - slice
+     - credit-cap ECO
+     - +10.4
+     - 0
+     - +10.5
+     - -
+     - 0
+     - 6,059
+     - ``eco_metal.rst``
+   * - credit-cap revision, flat timing across both levels (make flat-timing-eco): PASS in both modes, shift FF hold +10.5 ps
+     - cb4562e
+     - both
+     - flat timing
+     - +15.4
+     - 0
+     - +7.4
+     - -
+     - -
+     - -
+     - ``eco_metal.rst``

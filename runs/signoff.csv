@@ -45,16 +45,17 @@ sch_slice,timed_endpoints,18108
 sch_slice,wire_length_um,270618
 sch_slice-eco,bench_grants_per_port_slot,1
 sch_slice-eco,bench_occ_to_xbar_cycles,16
-sch_slice-eco,cell_area_um2,5968.35
+sch_slice-eco,cell_area_um2,6058.97
 sch_slice-eco,core_area_um2,12643.6
 sch_slice-eco,die_area_um2,13151.8
-sch_slice-eco,eco_cells_added_or_moved,222
+sch_slice-eco,eco_cells_added_or_moved,0
+sch_slice-eco,eco_nets_rerouted,200
 sch_slice-eco,excepted_endpoints,0
 sch_slice-eco,exceptions,1
-sch_slice-eco,hold_slack_ns,0.012162
+sch_slice-eco,hold_slack_ns,0.010534
 sch_slice-eco,period_ns,1.25
-sch_slice-eco,power_mw,69.0027
-sch_slice-eco,setup_slack_ns,0.012497
+sch_slice-eco,power_mw,68.956
+sch_slice-eco,setup_slack_ns,0.010426
 sch_slice-eco,synth_cells,46399
 sch_slice-eco,timed_endpoints,18108
-sch_slice-eco,wire_length_um,269574
+sch_slice-eco,wire_length_um,271631

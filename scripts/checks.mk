@@ -320,6 +320,15 @@ gds-layers:
 	mkdir -p $(GDS_WORK)
 	$(GDS_LAYERS) $(BASE_GDS) $(ECO_GDS) --out $(GDS_WORK)/layers.csv
 
+# The same comparison for the block: the base top's GDS against the credit-cap top's, which
+# merge the two revisions' slices at the six placements over one top layout.
+.PHONY: gds-layers-top
+gds-layers-top:
+	mkdir -p $(GDS_WORK)
+	FLOW_HOME=$(FLOW_HOME) $(GDS_PYTHON) $(CURDIR)/scripts/gds_layers.py --top lucuma_sch \
+	  --allow $(GDS_ALLOW) --threads $(GDS_THREADS) $(CHECK_TOP_FINAL)/6_final.gds $(dir $(ECOREV_ODB))6_final.gds \
+	  --out $(GDS_WORK)/layers_top.csv
+
 # An LISD box and an M2 box added to the base slice must fail on LISD alone.
 GDS_BROKEN_LOG = $(GDS_WORK)/broken.log
 

@@ -15,7 +15,7 @@ SIGNOFF_CONFIGS = signoff/sch_slice.toml signoff/lucuma_sch.toml $(ECO_CONFIGS)
 SIGNOFF_CHECKS = $(foreach check,scan-flush reset-x ir-drop check-final, \
   $(foreach level,sch_slice lucuma_sch,$(check)@$(level) $(check)-broken@$(level))) \
   flat-timing flat-timing-broken check-floorplan check-floorplan-broken reserve-fill-broken \
-  $(if $(ECO_TARGETS),check-ecorev-layout check-ecorev-layout-broken gds-layers gds-layers-broken flat-timing-eco)
+  $(if $(ECO_TARGETS),check-ecorev-layout check-ecorev-layout-broken gds-layers gds-layers-broken gds-layers-top flat-timing-eco)
 
 config_name = $(basename $(notdir $(1)))
 SIGNOFF_KEYS = $(SIGNOFF_BUILDS) $(foreach config,$(SIGNOFF_CONFIGS),signoff-$(call config_name,$(config))) \
@@ -67,6 +67,7 @@ signoff_after_check-ecorev-layout-broken = top-ecorev
 signoff_after_gds-layers = slice-eco-final
 signoff_after_gds-layers-broken = slice-eco-final
 signoff_after_flat-timing-eco = top-ecorev
+signoff_after_gds-layers-top = top-ecorev
 # The IR check takes a level's cell power from that level's sign-off run, and the top's adds
 # the slice's own drop.
 signoff_after_ir-drop@sch_slice += signoff-sch_slice
@@ -95,6 +96,8 @@ $(foreach check,$(SIGNOFF_CHECKS),$(eval signoff_command_$(check) = $(if $(filte
 SIGNOFF_FLAT_JOBS ?= 2
 signoff_command_flat-timing += FLAT_JOBS=$(SIGNOFF_FLAT_JOBS)
 signoff_command_flat-timing-eco += FLAT_JOBS=$(SIGNOFF_FLAT_JOBS)
+# the block's GDS comparison took 18 minutes at 2 threads
+signoff_command_gds-layers-top += GDS_THREADS=4
 
 # One step: its output goes to KEY.log and its exit status to KEY.status. A step whose build
 # failed does not run and fails too, so that no step rebuilds what another builds beside it; a
