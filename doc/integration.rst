@@ -237,33 +237,60 @@ pins, the register map and ``ID`` are those of the base, so software cannot tell
 the revisions apart by reading ``ID``.
 
 ``make eco-rtl`` applies ``eco/sch_sweep.patch`` to a copy of the frozen RTL in
-``build/eco/rtl``, ``make eco-gates`` holds the added cells under 100 with no
-new flop, and ``make slice-eco-final`` wires the change onto the routed base
-slice's spare cells in metal and via layers only. ``make
-top-ecorev`` reports the base top's layout against the revision's slice views
-and streams it with the revision's slice GDS. ``signoff/sch_slice-eco.toml`` and
-``signoff/lucuma_sch-eco.toml`` judge the revision with the base's limits. The
-slice's frozen table keeps every cell of the routed base slice in its place,
-fill and macros included, with its ports, pins, outline and clock tree. Integration takes the revision from
+``build/eco/rtl``, and ``make eco-gates`` holds the added gates under 100 with
+no new flop.
+
+Release 1.1: one set of base masks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.1 the two revisions share their base layers. The base slice holds
+918 spare cells (a 4 x 6 grid over the core and a cluster in the ECO room over
+the credit SRAM stacks, inputs tied, outputs open, dont-touch), and ``make
+slice-eco-final`` builds the credit-cap slice from the routed base slice by
+wiring the hand-mapped patch ``eco/sch_sweep_spares.v`` (68 gates) onto those
+spares: no cell is added, removed, moved, resized or swapped, the fill stays,
+and the saturating logic stays in place with its inputs driven. Only the
+changed nets and the neighbours that their wires met are routed again (200
+nets), every other wire held as it was (``runs/eco_metal.rst``).
+``signoff/sch_slice-eco.toml`` holds the revision to the base slice's base
+layers, placement, clock tree, ports, pins, pin order and outline.
+
+Masks that differ between the revisions, by ``make gds-layers`` on the two
+slices' GDS (layer by layer, and by placed cells):
+
+.. csv-table::
+   :header: layers, in the two revisions
+   :widths: 40, 60
+
+   "M1, M2, M3, M4, M5, M6", "differ (M1 by 0.04 um2, where the router reached a spare's pins)"
+   "V1, V2, V3, V4, V5", differ
+   "wells, diffusion, gate, LIG, LISD, V0, the threshold-voltage layers, cell boundaries", the same
+   "M7 to M9, V6 to V8 (top level only)", "the same: the block's own layout is the base block's, byte for byte"
+
+``make gds-layers`` compares the two slices' GDS and ``make gds-layers-top``
+the two blocks' (the six slices merged under one top layout); both find the
+same eleven layers different and every placed cell the same, 105,767 cells in
+the slice and 762,968 in the block (``runs/eco_metal.rst``).
+
+So the credit-cap revision needs eleven new masks, M1 to M6 and V1 to V5, over
+the base revision's front end. The revision's slice has the base's outline,
+pins and supply grid, so the top of each revision is the same database
+(``make check-ecorev-layout``); ``make top-ecorev`` reports it against the
+revision's slice views and streams it with the revision's slice GDS.
+``signoff/sch_slice-eco.toml`` and ``signoff/lucuma_sch-eco.toml`` judge the
+revision with the base's limits. Integration takes the revision from
 ``build/handoff/lucuma_sch-eco/``, with the base's floorplan and supply
 connections.
 
-The patch added 222 cells, removed 47 and moved none, against 300 added or
-moved, and passed equivalence and the frozen check before routing. Routing
-only the patch's nets stopped on DRT-1231, so the slice's ECO route takes out
-every signal wire and routes the slice again from the guides, cells and pins
-staying where the base placed them; that route ended with 0 violations
-(``runs/release_1_0.rst``). Extracted, it missed setup by 81.0 ps at SS, on the
-credit SRAM's read through the patch's gates into the ingress urgency flops.
-The closing stage then swapped 461 cells of those paths to SLVT in place and
-took 15 of the patch's own cells one drive strength up, and routed their 46
-nets again with 0 violations: the flow's final extraction reads +15.5 ps of
-setup at SS and +12.2 ps of hold at FF, with 15.0 % SLVT cells
-(``runs/eco_closure.rst``, 319ec73). No base cell moved or changed its
-footprint. The revision's top is the base top's database byte for byte (``make
-check-ecorev-layout``); against the closed slice's views its slice clock pins
-lie 21.6 ps before to 34.8 ps after the top registers' mean at SS, and 11.1 ps
-before to 14.5 ps after at FF.
+Release 1.0
+~~~~~~~~~~~
+
+In release 1.0 (37dec57) the credit-cap slice was a new layout of the base
+layers: the patch added 222 cells, removed 47 and moved none, and the slice
+was routed again from the guides; the closing stage then swapped 461 cells to
+SLVT in place and took 15 of the patch's cells one drive strength up
+(``runs/release_1_0.rst``, ``runs/eco_closure.rst``). The two revisions of 1.0
+share no mask.
 
 Estimates from the SRAM models
 ------------------------------

@@ -114,97 +114,214 @@ Routing
 -------
 
 141 nets changed: 52 new, 16 ``write_word`` bits with a new driver, 8 old-credit
-nets, 41 base nets with new loads and 24 spare tie nets that lost pins. They were
+nets, 41 base nets with new loads and 24 spare tie nets that lost pins. They are
 routed in a scratch session from the DEF with every other net held as special
-wires (``flow/common/eco_held_route.tcl``). The first round ended with one M2
-short against the held net ``ingress[4].u_ingress/credit_write_data[3]``; that
-neighbour was released and routed with the changed nets in the second round,
-which was clean (0 violations), so 142 nets got new wires. The wires went back
-into the database by ``flow/common/eco_wire_load.tcl``, and ``check_antennas``
-found no violation.
+wires (``flow/common/eco_held_route.tcl``), and the wires go back into the
+database by ``flow/common/eco_wire_load.tcl``.
 
-Each round's violations settled by the router's fifth pass, and the stock 64
-passes over the whole slice took another half hour without a change, so the
-held route stops at 16 passes. In the first mapping two neighbours were
-released (``net2322`` as well) and the second round was clean too.
+First stage (6d88d19)
+~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off
---------
-
-``signoff run signoff/sch_slice-eco.toml --only logic,timing,layout -j 4`` on
-the stage's database::
-
-    N/A   antenna      the kit has no antenna rules
-    PASS  placement, grid, size, structure, frozen, equiv, rtl, crossings,
-          electrical, parasitics, slack, corners, exceptions, constrained,
-          clocks, sdc, macros, power, ir
-    FAIL  routing      5 of 14 items passed, 508 s
-    SIGNOFF FAIL sch_slice-eco (not signed off): 19 passed; failed: routing
-
-The frozen check gives 0 cells added, removed, moved or resized and 142 nets
-rerouted, and ``equiv`` proves the database against the patched RTL's
-synthesis. Setup slack is +14.5 ps and hold +10.5 ps.
-
-The routing check finds 66 violations, every one between a net that the stage
-routed and a held neighbour (52 neighbours): corner spacing on M2 to M4 (54),
-end-of-line keep-out and spacing on M3 to M5 (11) and one M4 spacing::
+The first round ended with one M2 short against the held net
+``ingress[4].u_ingress/credit_write_data[3]``; that neighbour was released and
+routed again from scratch with the changed nets, and the second round was clean
+by the router's count. Sign-off's routing check then found 66 violations, every
+one between a net that the stage routed and a held neighbour (52 neighbours):
+corner spacing on M2 to M4 (54), end-of-line keep-out and spacing on M3 to M5
+(11) and one M4 spacing::
 
     Corner Spacing/M2: _0786_ and u_sweep/eco_net_keep_sum_high at 65.940 61.227 um
     Lef58EolKeepOut/M4: ingress[5].u_ingress/credit_raw[4] and u_sweep/eco_old_write_word_15_ at 81.404 65.568 um
     Metal_Spacing/M4: ingress[5].u_ingress/credit_raw[4] and u_sweep/eco_old_write_word_15_ at 81.404 65.580 um
 
-The router reported 0 violations for the same wires, so it does not hold its
-wires to these rules against the special wires that stand in for the held
-nets. Releasing the 52 neighbours would bring them under the router's own
-checks, but their new wires would meet the next held nets in the same way. The
-likely fix is a last detailed route on the database itself, where no net is
-special, with the held-wire result as its start, and the neighbours that it
-moves counted in ``nets_rerouted``. A probe of that in a scratch session
-(incremental global route, the 142 routed nets and the 52 neighbours without
-wires, ``detailed_route`` on the whole database at 4 threads) took 13 minutes
-for its first pass, which ended with 827 violations, and was stopped in its
-second pass, so it shows nothing yet either way.
+The router had reported 0 violations for the same wires: it does not hold its
+wires to corner and end-of-line spacing against the special wires that stand
+in for held nets. The DRC deck failed on the same errors (M2.S.6, M3.S.6,
+M4.S.2), and both items stood in ``signoff/pending``.
+
+Two trials, then the stage as it stands (cb4562e)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After each round the stage now loads the wires into the database, where every
+net is a signal net again, and runs the router's own checker
+(``drt::check_drc``) over the routed nets' extent and 2 um round it (the whole
+die took 42 GB and 93 s; the area takes 5.6 GB and 21 s). A held signal net in
+a violation with a routed net is released for the next round.
+
+- Releasing the neighbours and routing them again from scratch did not
+  converge: 71, 72 and 84 violations with routed nets over three rounds, with
+  52, 69 and 66 new neighbours each time, because every net routed anew meets
+  the next held wires in the same way. That trial was stopped.
+- In the stage as it stands, each round after the first starts from the last
+  round's wires, and a newly released neighbour from its own base wires, all of
+  them signal nets in the session, so that the router checks every rule
+  between them and keeps what breaks none. A trial of this on the third round's
+  state ended with 6 violations with routed nets, against 84.
+
+The stage's rounds, from the log of ``make slice-eco-final`` at cb4562e:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - routed nets (released neighbours)
+     - router's violations
+     - nets whose wires the round changed
+     - violations with a routed net, by the checker
+     - neighbours newly released
+   * - 1
+     - 141 (0)
+     - 1
+     - 141
+     - 71
+     - 52 (and 1 that the router named)
+   * - 2
+     - 193 (52)
+     - 0
+     - 59 of 193
+     - 16
+     - 11
+   * - 3
+     - 204 (63)
+     - 0
+     - 11 of 204
+     - 6
+     - 2
+   * - 4
+     - 206 (65)
+     - 0
+     - 2 of 206
+     - 4
+     - 0
+
+The stage stops once no held neighbour is left to release. The checker still
+names 4 violations between two routed nets and 15 within one routed net; it
+names 164 more between held nets alone in the same area, which the base slice
+has too and sign-off does not count, so the checker on a database is stricter
+than sign-off's routing check, and the stage leaves these to it. Sign-off's
+routing check and the DRC deck pass on this database. 200 nets have other
+wires than in the base (``nets_rerouted``, against 1,000): the 141 changed
+nets and 59 of the 65 released neighbours. ``check_antennas`` finds no
+violation. ``runs/sch_slice_eco_route.png`` (``make slice-eco-image``) shows
+the 206 routed nets alone over the cells.
+
+Each round's violations settled by the router's fifth pass, and the stock 64
+passes over the whole slice took another half hour without a change, so a
+round stops at 16 passes. A round takes 4 to 8 minutes at 8 threads, and the
+stage 23 minutes from the patch to the cell report.
+
+Timing after the clean route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The released neighbours cost the credit paths 4.1 ps: the variant's final
+report and sign-off read setup +10.4 ps at SS (+14.5 ps before) and hold
++10.5 ps at FF, both modes, TT setup +116.8 ps.
+
+Sign-off
+--------
+
+``signoff run --record signoff/sch_slice-eco.toml -j 8`` on the stage's
+database of cb4562e, with ``signoff/pending`` empty, 06:38 to 06:54 UTC::
+
+    PASS  lock, placement, grid, size, structure, equiv, parasitics, electrical,
+          slack, corners, macros, design, crossings, frozen, bench, coverage,
+          lvs, rtl, exceptions, constrained, clocks, sdc, routing, power,
+          gatesim, drc, ir, mutants, goals
+    N/A   antenna (no rules in the kit), rebuilt, levels, faults, record
+    SIGNOFF PASS sch_slice-eco: 29 passed
+
+Its figures (``runs/signoff.csv``): setup +10.4 ps at SS and hold +10.5 ps at
+FF in both modes, 0 cells added, removed, moved or resized, 200 nets
+rerouted, 68.96 mW, IR drop 0.72 %, mutants 93.3 %. The DRC deck drew 36 of
+the die's 135 windows and found nothing it judges; a second draw
+(``--only drc --seed 2``) passed too, on a second draw of 36 windows (12,397 stock markers). An earlier whole run of the same database
+failed on the two pending rows alone ("nothing fails under the pending row:
+remove the row"), so the rows went.
 
 What was not done
 -----------------
 
-- Only one mapping after the first was routed and timed. The revision meets
-  setup at SS by 14.5 ps, less than the 20 ps that the closure margin asks of
-  the base.
-- The revision fails sign-off's routing check (66 spacing violations against
-  held wires). The held-wire route is clean only by the router's own count.
-- The decks run (``--only decks``) passed LVS and failed DRC on the same
-  kind of violation, in the 36 of 135 windows that it drew: M2.S.6 (5) and
-  M3.S.6 (18) corner-to-corner spacing and M4.S.2 (2), rules that stock blocks
-  never break.
-- The goals (``cells_added + cells_moved`` and ``nets_rerouted``) were outside
-  ``--only``; the frozen figures meet both (0 and 142).
+- Only one mapping after the first was routed and timed.
+- The router's checker on the database still names 4 violations between two
+  routed nets and 15 within one routed net, which sign-off's routing check and
+  the DRC deck do not count; the stage reports them and leaves them.
+
 
 What it says of the base's margin
 ---------------------------------
 
-On the real spares the credit paths lose 79.4 ps at SS (+95.3 to +15.9 ps),
-against 24.1 ps in the trial, whose cells were legalized where the patch wanted
-them. The cluster is 43 um wide, so the compare tree's hops between spares are
-longer than the trial's, and one input net (``u_sweep/_0746_``) gains a load in
-a grid group. The base's 60 ps margin covered the loss, but not with the 20 ps
-asked for on top: a second base pass would keep about 100 ps on these paths,
-or a tighter cluster would shorten the hops.
+On the real spares, after the clean route, the credit paths lose 83.3 ps at SS
+(+95.3 ps in the base, +12.0 ps in the revision, by the flow's extraction,
+``flow/common/eco_timing.tcl``), against 24.1 ps in the trial, whose cells were
+legalized where the patch wanted them. The cluster is 43 um wide, so the
+compare tree's hops between spares are longer than the trial's, one input net
+(``u_sweep/_0746_``) gains a load in a grid group, and the released neighbours
+took another 4 ps. The base's 60 ps margin covered the loss, but 8.0 ps short
+of the 20 ps asked for on top: a second base pass would keep about 105 ps on
+these paths, or a tighter cluster would shorten the hops. It was not made.
+
+Credit-cap top and flat timing
+------------------------------
+
+``make top-ecorev`` (cb4562e) writes the revision slice's views, one session a
+corner, reports the base top's final database against them and streams it with
+the revision's slice GDS. ``make check-ecorev-layout`` finds the revision's top
+database equal to the base top's byte for byte, and its broken case fails.
+
+``make flat-timing-eco`` times both levels of the revision flat, with the final
+netlists and extracted SPEF of the revision's slice (six copies) and top::
+
+    Flat timing at the final stage, in ps
+    | mode  | corner | setup WNS | setup TNS | count | hold WNS | hold TNS | count | balance | verdict
+    | func  | fast   |     340.8 |       0.0 |     0 |      7.4 |      0.0 |     0 |   +28.9 | PASS
+    | func  | slow   |      15.4 |       0.0 |     0 |     18.2 |      0.0 |     0 |   +53.1 | PASS
+    | shift | fast   |    1054.7 |       0.0 |     0 |     10.5 |      0.0 |     0 |   +31.6 | PASS
+    | shift | slow   |     904.9 |       0.0 |     0 |     11.7 |      0.0 |     0 |   +54.3 | PASS
+
+``signoff run --record signoff/lucuma_sch-eco.toml -j 10`` at cb4562e, after
+the slice's passing run (06:56 to 07:31 UTC)::
+
+    PASS  lock, placement, size, structure, design, grid, parasitics,
+          electrical, slack, corners, crossings, equiv, macros, clocks,
+          constrained, exceptions, power, sdc, gatesim, bench, routing,
+          coverage, ir, lvs, rtl, mutants, drc, levels, goals
+    SIGNOFF PASS lucuma_sch-eco: 29 passed; not applicable: frozen, antenna,
+    rebuilt, faults, record
+
+Setup +142.5 ps at SS and hold +7.4 ps at FF in both modes, port register
+skew 47.6 ps, clock slew 24.8 ps, IR drop 0.87 %, 204.1 mW, mutants 96.7 %.
 
 Layers
 ------
 
 ``make gds-layers`` compares the revision's GDS with the base slice's, layer by
-layer (tiled XOR) and by placed cells, at 6d88d19 (98 s at 2 threads)::
+layer (tiled XOR) and by placed cells, on the stage's GDS of cb4562e (the
+layers that differ; every other layer reads "same")::
 
-    | M1  | 19/0 | M1/V0 | 766490 | 766549 |  0.0428 | differs | yes
-    | M2  | 20/0 | metal | 753014 | 754327 |  9.3881 | differs | yes
-    | V1  | 21/0 | via   |1349160 |1349219 |  0.3457 | differs | yes
-    | M3  | 30/0 | metal | 600045 | 602126 | 16.8738 | differs | yes
-    | M6  | 60/0 | metal |   8221 |   8649 | 14.5394 | differs | yes
+    | layer     | layer_datatype | group | shapes_a | shapes_b | xor_um2 | result  | allowed
+    | M1        | 19/0           | M1/V0 | 766490   | 766549   | 0.0415  | differs | yes
+    | M2        | 20/0           | metal | 753014   | 754370   | 9.5675  | differs | yes
+    | V1        | 21/0           | via   | 1349160  | 1349219  | 0.3470  | differs | yes
+    | V2        | 25/0           | via   | 311252   | 312113   | 0.8557  | differs | yes
+    | M3        | 30/0           | metal | 600045   | 602250   | 17.3431 | differs | yes
+    | V3        | 35/0           | via   | 92630    | 93171    | 0.5154  | differs | yes
+    | M4        | 40/0           | metal | 162298   | 163687   | 15.2538 | differs | yes
+    | V4        | 45/0           | via   | 33510    | 33818    | 0.2822  | differs | yes
+    | M5        | 50/0           | metal | 40226    | 41194    | 9.3690  | differs | yes
+    | V5        | 55/0           | via   | 7103     | 7392     | 0.2435  | differs | yes
+    | M6        | 60/0           | metal | 8221     | 8660     | 15.3607 | differs | yes
     instances: A 105767, B 105767 placed cells (router vias left out), 0 only in A, 0 only in B
+    time: read 3.3 s, layers 124.2 s, instances 3.8 s, 2 threads
     gds-layers: PASS, 34 layers compared, 11 differ (M1, M2, V1, V2, M3, V3, M4, V4, M5, V5, M6), all within metal,via, and the placed cells agree
 
 Wells, diffusion, gate, the local interconnect (LIG, LISD), the Vt layers and
 every placed cell are the same, so the two revisions share their base masks.
-M1 differs by 0.04 um2 where the router reached a spare's pins.
+M1 differs by 0.04 um2 where the router reached a spare's pins. ``make
+gds-layers-broken`` fails on an LISD box added to the base GDS, as it must.
+
+The blocks' GDS, base top against credit-cap top, compared the same way
+(``make gds-layers-top``, 18 minutes at 2 threads): the same eleven layers
+differ, six times the slice's area (M3 104.1 um2 of XOR, M6 92.2 um2), M7 to
+M9 and V6 to V8 are the same, and the 762,968 placed cells agree::
+
+    gds-layers: PASS, 44 layers compared, 11 differ (M1, M2, V1, V2, M3, V3, M4, V4, M5, V5, M6), all within metal,via, and the placed cells agree

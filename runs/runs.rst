@@ -790,3 +790,14 @@ violation count. A dash means the stage did not produce the figure.
      - -
      - -
      - ``eco_metal.rst``
+   * - credit-cap top (the base top's database, the revision's slice views and GDS): SIGNOFF PASS, 29 passed, levels included; gds-layers-top PASS (M1 to M6, V1 to V5)
+     - cb4562e
+     - top
+     - sign-off
+     - +142.5
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 2,543
+     - ``eco_metal.rst``

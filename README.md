@@ -24,8 +24,11 @@ review or a failing test.
 
 Release 1.1 adds spare cells to the base at both levels and makes the
 credit-cap revision a change in metal and via layers on them, so that both
-revisions share their base masks. It is not released yet. Figures below come
-from runs at the commits named (`runs/release_1_1_base.rst`,
+revisions share their base masks: the revision differs from the base in M1 to
+M6 and V1 to V5 alone. Every configuration has been signed off from the
+closing runs named below, but the release run itself (one clean `make signoff`
+under the release bars) has not been made, so 1.1 is not released. Figures
+come from the runs at the commits named (`runs/release_1_1_base.rst`,
 `runs/spare_trial.rst`, `runs/eco_metal.rst`).
 
 - Trial (RR-1): the change on spare-like cells in a copy of the routed 1.0
@@ -37,22 +40,72 @@ from runs at the commits named (`runs/release_1_1_base.rst`,
   period (`flow/sch_slice/sweep_margin.tcl`, flow only). SIGNOFF PASS, 28
   passed, at fc4df7d: setup +24.7 ps at SS, hold +10.5 ps at FF, utilization
   at first placement 53.1 %, SLVT 14.7 %; its own checks pass.
-- Credit-cap slice: `make slice-eco-final` wires the 68-cell patch onto the
-  spares with 0 cells added, moved or resized and 142 nets rerouted. Equiv, rtl,
-  frozen (base layers, placement, clock tree, pins), structure and slack pass,
-  setup +14.5 ps at SS and hold +10.5 ps at FF; `make gds-layers` finds only
-  M1 to M6 and V1 to V5 changed (6d88d19). It is not signed off: routing and
-  DRC find 66 spacing errors between rerouted nets and held neighbours, which
-  stand in `signoff/pending`. The credit paths lost 79.4 ps on the real spares,
-  more than the margin less 20 ps.
 - Base top: 121 spares along the spine and beside the port registers.
   SIGNOFF PASS, 29 passed, at 602ea09: setup +142.5 ps at SS, hold +7.4 ps at
   FF, port register skew 47.6 ps; its own checks pass, and flat timing across
   both levels passes in both modes (func: setup +94.1 ps at SS, hold +7.4 ps at
   FF).
-- Open for 1.1: a clean route of the revision, the credit-cap top, and the release
-  run itself (one `make signoff` from a clean checkout, whose sign-off steps now
-  run under the release bars, started first thing in a session).
+- Credit-cap slice: `make slice-eco-final` wires the 68-cell patch onto the
+  base's spares with 0 cells added, removed, moved or resized, and routes the
+  141 changed nets with every other wire held; after each round the router's
+  checker reads the routed area with every net a signal net, and held
+  neighbours in a spacing violation are released into the next round, which
+  starts from the last one's wires. Four rounds left no neighbour to release,
+  and 200 nets have new wires (59 of them neighbours), against 1,000.
+  SIGNOFF PASS, 29 passed, at cb4562e: setup +10.4 ps at SS, hold +10.5 ps at
+  FF, DRC and routing clean; `make gds-layers` finds only M1 to M6 and V1 to
+  V5 changed, every placed cell the same (`runs/sch_slice_eco_route.png` shows
+  the routed nets alone).
+- Credit-cap top: the base top's database byte for byte (`make
+  check-ecorev-layout`) with the revision's slice views and GDS. SIGNOFF
+  PASS, 29 passed, levels included, at cb4562e: setup +142.5 ps at SS, hold
+  +7.4 ps at FF, port register skew 47.6 ps, IR 0.87 %; `make gds-layers-top`
+  finds the same eleven layers changed in the block's GDS. Flat timing across both levels of the revision passes in
+  both modes (`make flat-timing-eco`, cb4562e): func setup +15.4 ps at SS and
+  hold +7.4 ps at FF; shift hold +10.5 ps at FF.
+- Margin: on the real spares the credit paths lost 83.3 ps at SS (+95.3 to
+  +12.0 ps by the flow's extraction), far more than the trial's 24.1 ps,
+  because the reserve cluster is 43 um wide. The base kept 95.3 ps on those
+  paths, 8.0 ps short of that loss plus the 20 ps asked for; the revision
+  still meets setup with +10.4 ps at sign-off. The second base pass (a margin
+  of about 105 ps, or a tighter cluster) was not made, because it reopens both
+  levels' sign-off.
+- `make handoff` wrote the views of all four configurations from this
+  session's build folder.
+- Open for 1.1: the release run itself (one `make signoff` from a clean
+  checkout, whose sign-off steps run under the release bars against the
+  figures in `runs/signoff.csv` from the closing runs above, started first
+  thing in a session, with its time recorded), `make handoff` from its build
+  folder, and the 1.1 commit named here.
+
+Figures of 1.1 so far, each from the closing run at the commit named (the
+release run is to give them again under the release bars):
+
+| target | specification | 1.1 | run | commit |
+|---|---|---|---|---|
+| grants per port per slot; update to crossbar, idle | >= 1.0; <= 20 cycles | 1.0; 16 | whole `signoff run --record` of the base slice, bench | fc4df7d |
+| cells at synthesis | slice 53,000, top 24,000 | 46,648; 11,955 | sign-off of each base level, size | fc4df7d, 602ea09 |
+| spare cells | slice 1 to 2 %, top about 1 % | slice 918 (1.76 %), top 121 and 22 ties (0.64 %) | the final stages' cell reports (`runs/release_1_1_base.rst`) | fc4df7d, 602ea09 |
+| slice utilization at first placement | 52 % | 53.1 % | `make check-final LEVEL=sch_slice` | fc4df7d |
+| channels between slices | <= 12 um | 6.10 um | `make check-final LEVEL=lucuma_sch` | 602ea09 |
+| base slice: setup, hold | >= 0 at SS and FF | +24.7 ps, +10.5 ps | whole `signoff run --record` of the slice, slack | fc4df7d |
+| base top: setup, hold | >= 0 at SS and FF | +142.5 ps, +7.4 ps | whole `signoff run --record` of the top, slack | 602ea09 |
+| port register skew, clock slew | 62.5 ps, 60 ps | 47.6 ps, 24.8 ps | same run, clocks | 602ea09 |
+| flat timing across both levels, base | >= 0 | func: setup +94.1 ps at SS, hold +7.4 ps at FF; shift: hold +10.5 ps at FF | `make flat-timing` | 602ea09 |
+| SLVT share | <= 35 % | 14.7 % slice, 5.0 % top | `make check-final` on both levels | fc4df7d, 602ea09 |
+| scan chains | <= 300 flops | 207 to 208 (slice) | `make check-final LEVEL=sch_slice`, `make scan-flush` | fc4df7d |
+| IR drop | 1.5 % a level, 3 % both | sign-off 0.72 % slice, 0.87 % top; own check 1.17 % and 1.34 % across both | sign-off ir; `make ir-drop` | fc4df7d, 602ea09 |
+| coverage | 90 % of lines and branches | slice 100 %, 100 %; top 99.4 %, 99.3 % | sign-off coverage | fc4df7d, 602ea09 |
+| mutants | 26 of 30 and 14 of 20 | slice 28 and 20; top 29 and 17 | sign-off mutants | fc4df7d, 602ea09 |
+| signoff, base slice and top | SIGNOFF PASS | PASS, 28 passed; PASS, 29 passed | `signoff run --record` | fc4df7d, 602ea09 |
+| credit-cap slice: cells added or moved; nets rerouted | <= 300; <= 1,000 | 0 (none removed or resized); 200 | whole `signoff run --record signoff/sch_slice-eco.toml`, frozen and goals | cb4562e |
+| credit-cap slice: setup, hold | >= 0 at SS and FF | +10.4 ps, +10.5 ps | same run, slack | cb4562e |
+| credit-cap revision: layers that differ | metal and via only | M1 to M6, V1 to V5; every placed cell the same | `make gds-layers` (slice), `make gds-layers-top` (block) | cb4562e, aba32c9 |
+| signoff, credit-cap slice | SIGNOFF PASS | PASS, 29 passed (DRC and routing clean) | same run | cb4562e |
+| signoff, credit-cap top | SIGNOFF PASS | PASS, 29 passed, levels included: setup +142.5 ps, hold +7.4 ps | `signoff run --record signoff/lucuma_sch-eco.toml` | cb4562e |
+| credit-cap revision: flat timing | >= 0 | func: setup +15.4 ps at SS, hold +7.4 ps at FF; shift: hold +10.5 ps at FF | `make flat-timing-eco` | cb4562e |
+| credit paths' margin in the base | measured loss + 20 ps | loss 83.3 ps, base 95.3 ps: 8.0 ps short (not met) | `flow/common/eco_timing.tcl` on both slices (`runs/eco_metal.rst`) | cb4562e |
+| `make signoff` from a clean checkout | every step passes under the release bars | not run yet | | |
 
 To build release 1.0, check out 37dec57 and run `make signoff`; its README
 describes it. The rest of this section describes release 1.0.
@@ -230,11 +283,12 @@ earlier ones 20 to 25 minutes (`runs/runs.rst`).
 | `make slice-rc-correlation` | placement wire estimates against extraction on the routed slice, signal and clock nets |
 | `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | top databases, netlist, SPEF and GDS with the slices merged, in `build/lucuma_sch/`; each first brings the slice up to date and reads the routed slice's views |
 | `make top-eco` | the top's post-route ECO in two rounds: slew, load and hold repair, then from the first round's extraction the pins over a limit at any corner or within 5 % of their capacitance limit, and hold with a 12 ps margin; cells placed among locked cells and routed incrementally; final report and GDS in `build/lucuma_sch/results/asap7/lucuma_sch/eco2/`, which sign-off reads |
-| `make slice-eco-final`, `top-ecorev` | the credit-cap revision in metal and via layers only: the hand-mapped patch `eco/sch_sweep_spares.v` wired onto the routed base slice's own spare cells, its changed nets routed with every other wire held (and the few neighbours that block them released), final report and GDS in `build/sch_slice/results/asap7/sch_slice/eco_metal/`, which sign-off reads; and the base top's layout with the revision's slice views and GDS |
+| `make slice-eco-final`, `top-ecorev` | the credit-cap revision in metal and via layers only: the hand-mapped patch `eco/sch_sweep_spares.v` wired onto the routed base slice's own spare cells, its changed nets routed with every other wire held, in rounds that release the held neighbours which the router's checker, run on the database, finds in a spacing violation with them, final report and GDS in `build/sch_slice/results/asap7/sch_slice/eco_metal/`, which sign-off reads; and the base top's layout with the revision's slice views and GDS |
 | `make handoff` | for each level and revision, GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode in `build/handoff/CONFIG/` |
-| `make slice-eco-image` | `runs/sch_slice_eco_route.png`, the credit-cap slice after routing |
+| `make slice-eco-image` | `runs/sch_slice_eco_route.png`, the credit-cap slice with only the wires that its stage routed |
 | `make slice-clocks-final`, `top-clocks` | clock insertion delay and skew at SS and FF |
 | `make scan-flush`, `reset-x`, `flat-timing`, `ir-drop`, `check-final` (`LEVEL=sch_slice` or `lucuma_sch`) | the project's own checks; each has a `-broken` twin that must fail |
+| `make flat-timing-eco`, `check-ecorev-layout` | flat timing of the credit-cap revision's two levels (the same check as `flat-timing`), and the revision's top database against the base top's (`check-ecorev-layout-broken` must fail) |
 | `make signoff` | both levels and both revisions to GDS, `signoff run --release` on each configuration (`SIGNOFF_RUN_FLAGS=--record` while closing) and every own check, side by side in their order with pinned thread counts, and a table of verdicts (hours; outside CI) |
 | `make signoff-resume` | in the same build folder, every step of `make signoff` that has not passed, keeping the verdicts of those that have; refused unless the checkout's files equal those of the commit that `make signoff` started from (`SIGNOFF_FROM`), apart from README, doc/, runs/ and the steps' own makefile |
 | `make release` | `signoff run --release` on each configuration again, side by side, on a built folder |
