@@ -12,7 +12,13 @@ configuration crosses the die to the fabric datapath. Both revisions are
 signed off at both levels in release 1.0 (commit 37dec57): a clean ``make
 signoff`` from that commit gave SIGNOFF PASS for the slice and the top of each
 revision, and rebuilt the layouts of the release runs (commits 393c1f2 for the
-slice and 5b4945c for the top) exactly. Each figure below names the run or
+slice and 5b4945c for the top) exactly. Release 1.1 adds spare cells to both levels and makes the credit-cap
+revision a change in metal and via layers only, on the base's own base layers
+(see Credit-cap revision below). Its four configurations are signed off by
+their closing runs (the base slice at fc4df7d, the base top at 602ea09, the
+credit-cap slice and top at cb4562e), but 1.1's release run, one clean ``make
+signoff`` under the release bars, has not been made yet, so 1.0 stays the
+release to take until it is. Each figure below names the run or
 report that gave it, and one that no run has given yet is marked open.
 
 Outline and layers
