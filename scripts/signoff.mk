@@ -15,7 +15,7 @@ SIGNOFF_CONFIGS = signoff/sch_slice.toml signoff/lucuma_sch.toml $(ECO_CONFIGS)
 SIGNOFF_CHECKS = $(foreach check,scan-flush reset-x ir-drop check-final, \
   $(foreach level,sch_slice lucuma_sch,$(check)@$(level) $(check)-broken@$(level))) \
   flat-timing flat-timing-broken check-floorplan check-floorplan-broken reserve-fill-broken \
-  $(if $(ECO_TARGETS),check-ecorev-layout check-ecorev-layout-broken gds-layers gds-layers-broken gds-layers-top flat-timing-eco)
+  $(if $(ECO_TARGETS),check-ecorev-layout check-ecorev-layout-broken gds-layers gds-layers-broken gds-layers-top flat-timing-eco slice-eco-sdc-broken)
 
 config_name = $(basename $(notdir $(1)))
 SIGNOFF_KEYS = $(SIGNOFF_BUILDS) $(foreach config,$(SIGNOFF_CONFIGS),signoff-$(call config_name,$(config))) \
@@ -68,6 +68,7 @@ signoff_after_gds-layers = slice-eco-final
 signoff_after_gds-layers-broken = slice-eco-final
 signoff_after_flat-timing-eco = top-ecorev
 signoff_after_gds-layers-top = top-ecorev
+signoff_after_slice-eco-sdc-broken = slice-eco-final
 # The IR check takes a level's cell power from that level's sign-off run, and the top's adds
 # the slice's own drop.
 signoff_after_ir-drop@sch_slice += signoff-sch_slice
