@@ -801,3 +801,14 @@ violation count. A dash means the stage did not produce the figure.
      - 0
      - 2,543
      - ``eco_metal.rst``
+   * - CI on a clean clone with an empty HOME: all six steps passed, 854 s (07:42 to 07:56 UTC, nothing else running)
+     - 9f72be1
+     - both
+     - CI
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``eco_metal.rst``

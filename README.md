@@ -72,11 +72,16 @@ come from the runs at the commits named (`runs/release_1_1_base.rst`,
   levels' sign-off.
 - `make handoff` wrote the views of all four configurations from this
   session's build folder.
-- Open for 1.1: the release run itself (one `make signoff` from a clean
-  checkout, whose sign-off steps run under the release bars against the
-  figures in `runs/signoff.csv` from the closing runs above, started first
-  thing in a session, with its time recorded), `make handoff` from its build
-  folder, and the 1.1 commit named here.
+- CI on a clean clone of 9f72be1 with an empty HOME passed all six steps in
+  854 s.
+- Open for 1.1: the release run itself, one `make signoff` from a clean
+  checkout whose sign-off steps run under the release bars against the figures
+  in `runs/signoff.csv` from the closing runs above. It started from a clean
+  clone of 80aeee9 beside the project's folder, with an empty build folder and
+  HOME, at 07:59 UTC, three hours into a session rather than first thing, so
+  `make signoff-resume` may have to finish it in the next. Its verdict, its
+  time, `make handoff` from its build folder and the 1.1 commit are still to
+  come.
 
 Figures of 1.1 so far, each from the closing run at the commit named (the
 release run is to give them again under the release bars):
