@@ -811,4 +811,4 @@ violation count. A dash means the stage did not produce the figure.
      - -
      - -
      - -
-     - ``eco_metal.rst``
+     - -
