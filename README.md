@@ -81,7 +81,10 @@ come from the runs at the commits named (`runs/release_1_1_base.rst`,
   HOME, at 07:59 UTC, three hours into a session rather than first thing, so
   `make signoff-resume` may have to finish it in the next. Its verdict, its
   time, `make handoff` from its build folder and the 1.1 commit are still to
-  come.
+  come. By 10:25 UTC the slice and the credit-cap slice had rebuilt exactly
+  the layouts signed off, and both had SIGNOFF PASS under the release bars
+  (29 and 30 passed, every recorded figure matched), with every slice check
+  passing; the top's build was in flight (`runs/make_signoff_1_1.rst`).
 
 Figures of 1.1 so far, each from the closing run at the commit named (the
 release run is to give them again under the release bars):
