@@ -20,16 +20,24 @@ resets), the implementation plan with its floorplan, budgets and clocking in
 RTL freeze: commit 89324d3. Later RTL changes need a reason from a report, a
 review or a failing test.
 
-### Release 1.1, in progress
+### Release 1.1
 
-Release 1.1 adds spare cells to the base at both levels and makes the
-credit-cap revision a change in metal and via layers on them, so that both
-revisions share their base masks: the revision differs from the base in M1 to
-M6 and V1 to V5 alone. Every configuration has been signed off from the
-closing runs named below, but the release run itself (one clean `make signoff`
-under the release bars) has not been made, so 1.1 is not released. Figures
-come from the runs at the commits named (`runs/release_1_1_base.rst`,
-`runs/spare_trial.rst`, `runs/eco_metal.rst`).
+Release 1.1 is commit 80aeee9. It adds spare cells to the base at both levels
+and makes the credit-cap revision a change in metal and via layers on them, so
+that both revisions share their base masks: the revision differs from the base
+in M1 to M6 and V1 to V5 alone. One `make signoff` from a clean clone of
+80aeee9 beside the project's folder, into an empty build folder and with an
+empty HOME, rebuilt both revisions at both levels to GDS and ended with `make
+signoff: PASS, all 36 steps passed` in 3 h 41 min (07:59 to 11:40 UTC, one
+invocation): SIGNOFF PASS under the release bars for `sch_slice` (29 passed),
+`lucuma_sch` (30), `sch_slice-eco` (30) and `lucuma_sch-eco` (30), lock
+included, every recorded figure as committed, and every own check passing
+with each broken case failing (`runs/make_signoff_1_1.rst`). The layouts it
+rebuilt are those of the closing runs (identical final DEF and netlists).
+`make handoff` from that build folder started at 11:46 UTC; its result is in the run record.
+Figures come from the closing runs at the commits named, which the release
+run gave again (`runs/release_1_1_base.rst`, `runs/spare_trial.rst`,
+`runs/eco_metal.rst`).
 
 - Trial (RR-1): the change on spare-like cells in a copy of the routed 1.0
   slice, 117 nets routed with every other wire held, lost 7.4 ps on the worst
@@ -74,20 +82,11 @@ come from the runs at the commits named (`runs/release_1_1_base.rst`,
   session's build folder.
 - CI on a clean clone of 9f72be1 with an empty HOME passed all six steps in
   854 s.
-- Open for 1.1: the release run itself, one `make signoff` from a clean
-  checkout whose sign-off steps run under the release bars against the figures
-  in `runs/signoff.csv` from the closing runs above. It started from a clean
-  clone of 80aeee9 beside the project's folder, with an empty build folder and
-  HOME, at 07:59 UTC, three hours into a session rather than first thing, so
-  `make signoff-resume` may have to finish it in the next. Its verdict, its
-  time, `make handoff` from its build folder and the 1.1 commit are still to
-  come. By 10:25 UTC the slice and the credit-cap slice had rebuilt exactly
-  the layouts signed off, and both had SIGNOFF PASS under the release bars
-  (29 and 30 passed, every recorded figure matched), with every slice check
-  passing; the top's build was in flight (`runs/make_signoff_1_1.rst`).
+- Not met: the base's margin on the credit paths (see the table); the
+  revision meets timing without it.
 
-Figures of 1.1 so far, each from the closing run at the commit named (the
-release run is to give them again under the release bars):
+Figures of 1.1, each from the closing run at the commit named, which the
+release run gave again under the release bars:
 
 | target | specification | 1.1 | run | commit |
 |---|---|---|---|---|
@@ -113,10 +112,11 @@ release run is to give them again under the release bars):
 | signoff, credit-cap top | SIGNOFF PASS | PASS, 29 passed, levels included: setup +142.5 ps, hold +7.4 ps | `signoff run --record signoff/lucuma_sch-eco.toml` | cb4562e |
 | credit-cap revision: flat timing | >= 0 | func: setup +15.4 ps at SS, hold +7.4 ps at FF; shift: hold +10.5 ps at FF | `make flat-timing-eco` | cb4562e |
 | credit paths' margin in the base | measured loss + 20 ps | loss 83.3 ps, base 95.3 ps: 8.0 ps short (not met) | `flow/common/eco_timing.tcl` on both slices (`runs/eco_metal.rst`) | cb4562e |
-| `make signoff` from a clean checkout | every step passes under the release bars | not run yet | | |
+| `make signoff` from a clean checkout | every step passes under the release bars | PASS, all 36 steps in 3 h 41 min; four SIGNOFF PASS (29, 30, 30, 30 passed) | `make signoff` (`runs/make_signoff_1_1.rst`) | 80aeee9 |
 
-To build release 1.0, check out 37dec57 and run `make signoff`; its README
-describes it. The rest of this section describes release 1.0.
+To build release 1.1, check out 80aeee9 and run `make signoff`, then `make
+handoff`. To build release 1.0, check out 37dec57 and run `make signoff`; its
+README describes it. The rest of this section describes release 1.0.
 
 ### Release 1.0
 
