@@ -14,11 +14,13 @@ signoff`` from that commit gave SIGNOFF PASS for the slice and the top of each
 revision, and rebuilt the layouts of the release runs (commits 393c1f2 for the
 slice and 5b4945c for the top) exactly. Release 1.1 adds spare cells to both levels and makes the credit-cap
 revision a change in metal and via layers only, on the base's own base layers
-(see Credit-cap revision below). Its four configurations are signed off by
-their closing runs (the base slice at fc4df7d, the base top at 602ea09, the
-credit-cap slice and top at cb4562e), but 1.1's release run, one clean ``make
-signoff`` under the release bars, has not been made yet, so 1.0 stays the
-release to take until it is. Each figure below names the run or
+(see Credit-cap revision below). Release 1.1 is commit 80aeee9: a clean
+``make signoff`` from it passed all 36 steps under the release bars, with
+SIGNOFF PASS for the slice and the top of each revision, and rebuilt the
+layouts of the closing runs (the base slice at fc4df7d, the base top at
+602ea09, the credit-cap slice and top at cb4562e) exactly
+(``runs/make_signoff_1_1.rst``). Take 1.1 for both revisions; 1.0 stays
+buildable from its commit. Each figure below names the run or
 report that gave it, and one that no run has given yet is marked open.
 
 Outline and layers

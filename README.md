@@ -78,8 +78,8 @@ run gave again (`runs/release_1_1_base.rst`, `runs/spare_trial.rst`,
   still meets setup with +10.4 ps at sign-off. The second base pass (a margin
   of about 105 ps, or a tighter cluster) was not made, because it reopens both
   levels' sign-off.
-- `make handoff` wrote the views of all four configurations from this
-  session's build folder.
+- `make handoff` wrote the views of all four configurations from the closing
+  runs' build folder too.
 - CI on a clean clone of 9f72be1 with an empty HOME passed all six steps in
   854 s.
 - Not met: the base's margin on the credit paths (see the table); the
