@@ -105,4 +105,11 @@ used of 47 at the higher of two samples (08:24 and 09:18 UTC).
 Hand-off
 --------
 
-`make handoff` for the four configurations from this build folder started at 11:46 UTC.
+``make handoff`` from the same build folder (11:46 to about 12:05 UTC) wrote
+the views of all four configurations, each README naming 80aeee9 with a clean
+work tree. Two configurations were also started by hand beside it, and the one
+of them that met the main run in the same folder (``lucuma_sch-eco``) stopped
+on a file the other had just cleared; a second ``make handoff`` then found all
+four stamps up to date and ran nothing. The Liberty at SS, TT and FF, the LEF,
+the netlist and both mode SDCs of each configuration are byte for byte those
+that ``make handoff`` wrote from the closing runs' databases.

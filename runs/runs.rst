@@ -812,3 +812,14 @@ violation count. A dash means the stage did not produce the figure.
      - -
      - -
      - -
+   * - release 1.1: make signoff from a clean clone, all 36 steps passed in 3 h 41 min; SIGNOFF PASS under the release bars for all four configurations (29, 30, 30, 30 passed); make handoff for all four
+     - 80aeee9
+     - both
+     - release
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``make_signoff_1_1.rst``

@@ -34,7 +34,8 @@ invocation): SIGNOFF PASS under the release bars for `sch_slice` (29 passed),
 included, every recorded figure as committed, and every own check passing
 with each broken case failing (`runs/make_signoff_1_1.rst`). The layouts it
 rebuilt are those of the closing runs (identical final DEF and netlists).
-`make handoff` from that build folder started at 11:46 UTC; its result is in the run record.
+`make handoff` from that build folder then wrote the views of both revisions
+at both levels, the same files as from the closing runs' databases.
 Figures come from the closing runs at the commits named, which the release
 run gave again (`runs/release_1_1_base.rst`, `runs/spare_trial.rst`,
 `runs/eco_metal.rst`).
