@@ -83,8 +83,26 @@ run gave again (`runs/release_1_1_base.rst`, `runs/spare_trial.rst`,
   runs' build folder too.
 - CI on a clean clone of 9f72be1 with an empty HOME passed all six steps in
   854 s.
-- Not met: the base's margin on the credit paths (see the table); the
-  revision meets timing without it.
+
+Closed in 1.1: spares at both levels, the trial, the base slice and top, the
+credit-cap slice and top in metal and via layers only, each with SIGNOFF PASS
+from its closing run and again in the release run (80aeee9); flat timing of
+both revisions; the GDS layer comparison of slice and block; `make handoff`
+for all four configurations; CI (9f72be1).
+
+Open in 1.1:
+
+- Not met: the base's margin on the credit paths, 8.0 ps short of the
+  measured loss plus 20 ps (see the table); the revision meets timing
+  without it, and the second base pass was not made.
+- The router's checker on the revision's database names 4 violations between
+  two routed nets and 15 within one net, which sign-off's routing check and
+  the DRC deck do not count (`runs/eco_metal.rst`).
+- Only two spare mappings were timed.
+- Stage stamp hashes include absolute paths, so a clone at another path
+  rebuilds from scratch; reports are not hashed.
+- The release run started three hours into a session rather than first
+  thing; it finished in one invocation.
 
 Figures of 1.1, each from the closing run at the commit named, which the
 release run gave again under the release bars:
