@@ -235,7 +235,7 @@ CI_BENCH_CORES ?= 5
 CI_FLOW_CORES ?= 4
 CI_CORES ?= 8
 SIGNOFF = signoff run -j $(CI_CORES)
-CI_STEPS = unit-bench unit-bench-broken ci-bench-top ci-bench-slice ci-flow ci-early
+CI_STEPS = unit-bench unit-bench-broken reset-edge reset-edge-broken ci-bench-top ci-bench-slice ci-flow ci-early
 ci_passed = mkdir -p $(CI_WORK)/passed && touch $(CI_WORK)/passed/$(1)
 
 .PHONY: ci-unit ci-bench-top ci-bench-slice ci-gate
@@ -257,6 +257,10 @@ ci-unit:
 	@$(call ci_passed,unit-bench)
 	$(MAKE) --no-print-directory unit-bench-broken UNIT_WORK=$(CI_WORK)/unit
 	@$(call ci_passed,unit-bench-broken)
+	$(MAKE) --no-print-directory reset-edge UNIT_WORK=$(CI_WORK)/unit
+	@$(call ci_passed,reset-edge)
+	$(MAKE) --no-print-directory reset-edge-broken UNIT_WORK=$(CI_WORK)/unit
+	@$(call ci_passed,reset-edge-broken)
 
 ci-bench: ci-bench-top ci-bench-slice
 

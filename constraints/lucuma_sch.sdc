@@ -100,10 +100,12 @@ set_output_delay {*}$ring_outside -max $ring_budget $outputs
 set_output_delay {*}$ring_outside -min 0 $outputs
 
 # Resets and crossings are bounded to one func clk period and have no hold
-# check. The resets are asynchronous at the pins and reach only their reset
-# synchronizers. clk and ring_clk are asynchronous, and every crossing goes
-# through a synchronizer or through the ring bridge, whose word is held while
-# its toggle passes one.
+# check. The resets are asynchronous at the pins, and each reaches only the D
+# input of its reset synchronizer's first stage, which samples both the
+# assertion and the release; from the synchronizer's second stage on, each
+# domain's reset is an ordinary path timed in its own clock. clk and ring_clk
+# are asynchronous, and every crossing goes through a synchronizer or through
+# the ring bridge, whose word is held while its toggle passes one.
 set crossing_bound 1250
 set_max_delay $crossing_bound -ignore_clock_latency -from [top_objects ports {rst_n ring_rst_n}]
 set_false_path -hold -from [top_objects ports {rst_n ring_rst_n}]

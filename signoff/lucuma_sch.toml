@@ -49,7 +49,7 @@ reason = "scan flops are swapped in and stitched by the flow after synthesis"
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "outside reset pins, each through its own reset synchronizer"
+reason = "outside reset pins, each read only by the first stage of its own two-flop reset synchronizer, which passes both the assertion and the release"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -57,8 +57,8 @@ from = ["u_ring_bridge.ack_toggle", "u_ring_bridge.request_toggle"]
 reason = "request and acknowledge toggles of the ring bridge, each through a two-flop sch_sync"
 
 [[crossing]]
-scheme = "reset"
-from = ["u_core_reset.stage[1]", "u_ring_reset.stage[1]"]
+scheme = "synchroniser"
+from = ["u_core_reset.u_sync.second_stage", "u_ring_reset.u_sync.second_stage"]
 reason = "each domain's synchronized reset is brought to the other domain through sch_sync, so that both see a power-up"
 
 [[crossing]]

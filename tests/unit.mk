@@ -25,3 +25,31 @@ unit-bench-broken:
 	vvp -n $(UNIT_WORK)/broken/sch_ring_bridge_tb > $(UNIT_WORK)/broken/sch_ring_bridge.log || true
 	tail -1 $(UNIT_WORK)/broken/sch_ring_bridge.log
 	grep -q '^UNIT FAIL' $(UNIT_WORK)/broken/sch_ring_bridge.log
+
+# Reset edge: every unit twice, at the near and far ends of a reset net skewed within the period
+RESET_EDGE_FILES = tests/reset_edge/reset_edge_tb.v rtl/sch_xbar_out.v rtl/sch_regs.v rtl/sch_ring_bridge.v \
+  rtl/sch_slot_timer.v rtl/sch_clock_gate.v rtl/sch_sync.v scripts/sim/icg_models.v
+
+.PHONY: reset-edge
+
+reset-edge:
+	mkdir -p $(UNIT_WORK)
+	iverilog -g2012 -Wall -Wno-timescale -o $(UNIT_WORK)/reset_edge_tb $(RESET_EDGE_FILES) rtl/sch_reset_sync.v
+	vvp -n $(UNIT_WORK)/reset_edge_tb > $(UNIT_WORK)/reset_edge.log
+	cat $(UNIT_WORK)/reset_edge.log
+	tail -1 $(UNIT_WORK)/reset_edge.log | grep -q '^UNIT PASS reset_edge$$'
+
+# The same bench on the synchronizer that asserted the reset straight from the pin. It must fail,
+# and in each of the three units that the reset edge can split.
+.PHONY: reset-edge-broken
+
+reset-edge-broken:
+	mkdir -p $(UNIT_WORK)/broken
+	iverilog -g2012 -Wall -Wno-timescale -o $(UNIT_WORK)/broken/reset_edge_tb $(RESET_EDGE_FILES) \
+	  tests/cases/sch_reset_sync_async_assert.v
+	vvp -n $(UNIT_WORK)/broken/reset_edge_tb > $(UNIT_WORK)/broken/reset_edge.log || true
+	tail -1 $(UNIT_WORK)/broken/reset_edge.log
+	tail -1 $(UNIT_WORK)/broken/reset_edge.log | grep -q '^UNIT FAIL reset_edge: .*sch_xbar_out copies differ'
+	tail -1 $(UNIT_WORK)/broken/reset_edge.log | grep -q 'sch_regs EGRESS_DEPTH copies differ'
+	tail -1 $(UNIT_WORK)/broken/reset_edge.log | grep -q 'sch_ring_bridge copies differ'
+	tail -1 $(UNIT_WORK)/broken/reset_edge.log | grep -q 'request toggle rule broken'

@@ -3,16 +3,17 @@
 
 module reset_x_top_tb;
 
-  // Both pins are released 25 ns after power-up, after exactly three ring_clk edges. Then the
-  // scheduler runs for RUN_CYCLES cycles of clk. Each output must be known from the edge at
-  // which the specification has it cleared: xbar_slot from the first clk edge, xbar_cfg from
-  // the third, because the ring half of the power-up reaches clk through a synchronizer, and
-  // ring_out_valid from the first ring_clk edge.
-  localparam real RELEASE_NS = 25.0;
+  // Both pins are low from power-up and are released at 42 ns, after four ring_clk edges. Then
+  // the scheduler runs for RUN_CYCLES cycles of clk. Each output must be known from the edge at
+  // which the specification has it cleared. The synchronizers pass the assertion through two
+  // flops, so xbar_slot is 0 from the third clk edge and ring_out_valid from the third ring_clk
+  // edge. xbar_cfg waits for the ring half of the power-up, which reaches clk 34 ns after the
+  // pins fall at the latest, and is cleared at the next edge: edge 28, at 34.4 ns.
+  localparam real RELEASE_NS = 42.0;
   localparam integer RUN_CYCLES = 400;
-  localparam integer SLOT_EDGES = 1;
-  localparam integer CONFIG_EDGES = 3;
-  localparam integer RING_EDGES = 1;
+  localparam integer SLOT_EDGES = 3;
+  localparam integer CONFIG_EDGES = 28;
+  localparam integer RING_EDGES = 3;
 
   reg clk = 1'b0;
   reg ring_clk = 1'b0;
