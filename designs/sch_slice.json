@@ -62,7 +62,8 @@
       "+test=reset_ring",
       "+test=no_room",
       "+test=depth",
-      "+test=reset_mid_slot"
+      "+test=reset_mid_slot",
+      "+test=reset_apart"
     ]
   },
   "spec": "doc/interface.rst",

@@ -2,6 +2,7 @@
 """Slot-exact reference model of Lucuma-SCH at its pins, and the generator of the bench cases."""
 
 import argparse
+import math
 import os
 import random
 import re
@@ -51,7 +52,9 @@ ROOM_CAP = 7
 
 # bounds that the bench enforces or allows for
 RING_OP_MAX = 48          # ring cycles from first request byte to last reply byte
-RESET_ENTRY = 1           # a reset takes effect at the first rising edge after the pin falls
+RESET_FIRST = 2           # the first cycle in reset is the second after the pin falls, and the
+                          # reset takes effect at the rising edge that ends it
+RESET_APART_NS = 40       # least spacing of two resets that are not a power-up
 CLASS_FROM = [8, 14]      # a grant of iteration 1 or 2 changes the class from c0 + 8 or c0 + 14
 CREDIT_LAG = 10           # credit read may still see the value before a grant
 ERROR_LAG = 8             # an error bit is set within this many cycles
@@ -87,6 +90,22 @@ def ring_cycle_to_clk(q):
     """Bench clk cycle counter at the ring negedge that drives ring cycle q."""
     t = RING_EDGE_NS + q * RING_NS - RING_NS / 2
     return int(t / CLK_NS + 0.5)
+
+
+def clk_cycle_at(t):
+    """Bench clk cycle in which time t (ns) falls. Cycle k ends at the rising edge at 0.625 + 1.25k."""
+    k = math.ceil((t - CLK_NS / 2) / CLK_NS)
+    if abs(CLK_NS / 2 + k * CLK_NS - t) < 0.05:
+        raise AssertionError("pin change at %.3f ns meets a clk edge" % t)
+    return k
+
+
+def ring_cycle_at(t):
+    """Bench ring cycle in which time t (ns) falls."""
+    q = math.ceil((t - RING_EDGE_NS) / RING_NS)
+    if abs(RING_EDGE_NS + q * RING_NS - t) < 0.05:
+        raise AssertionError("pin change at %.3f ns meets a ring_clk edge" % t)
+    return q
 
 
 def first_ring_cycle(clk_cycle):
@@ -142,6 +161,7 @@ class Plan:
         self.returns = defaultdict(list)    # cycle -> [egress]
         self.ring = []
         self.resets = []                    # (cycle, kind, length); kind 1 clk, 2 ring, 3 both
+        self.pairs = []                     # ResetPair
         self.marks = []                     # (cycle, code, a, b)
         self.barriers = []                  # cycles by which every ring op has replied
         self.end = 0
@@ -177,6 +197,11 @@ class Plan:
             return cycle + length + RELEASE_DELAY
         return None
 
+    def reset_pair(self, cycle, ring_first, first_ps, gap_ps, second_ps):
+        pair = ResetPair(cycle, ring_first, first_ps, gap_ps, second_ps)
+        self.pairs.append(pair)
+        return pair
+
     def mark(self, cycle, code, a=0, b=0):
         self.marks.append((cycle, code, a, b))
 
@@ -206,6 +231,31 @@ class Plan:
     def slot_cycle(self, slot, phase=0, release=None):
         base = self.release if release is None else release
         return base + slot * PHASES + phase
+
+
+class ResetPair:
+    """rst_n and ring_rst_n one after the other, timed in ps from the negedge of cycle.
+
+    The bench drives the first pin low at that negedge for first_ps, and the other pin low
+    gap_ps after the first rises, for second_ps."""
+
+    def __init__(self, cycle, ring_first, first_ps, gap_ps, second_ps):
+        self.cycle = cycle
+        self.ring_first = ring_first
+        self.first_ps = first_ps
+        self.gap_ps = gap_ps
+        self.second_ps = second_ps
+        start = cycle * CLK_NS
+        edges = [start, start + first_ps / 1000.0]
+        edges += [edges[1] + gap_ps / 1000.0, edges[1] + (gap_ps + second_ps) / 1000.0]
+        clk_edges, ring_edges = (edges[2:], edges[:2]) if ring_first else (edges[:2], edges[2:])
+        self.clk_fall = clk_cycle_at(clk_edges[0])
+        self.clk_length = clk_cycle_at(clk_edges[1]) - self.clk_fall
+        self.clk_release = self.clk_fall + self.clk_length + RELEASE_DELAY
+        ring_fall = ring_cycle_at(ring_edges[0])
+        ring_release = ring_cycle_at(ring_edges[1]) + RING_RELEASE_DELAY + 1
+        # clk cycles in which the ring master must be idle
+        self.ring_window = (ring_cycle_to_clk(ring_fall) - 4, ring_cycle_to_clk(ring_release) + 8)
 
 
 # ---------------------------------------------------------------------------
@@ -346,18 +396,23 @@ class Sim:
             if kind & 1:
                 rise = cycle + length
                 self.clk_resets.append((cycle, rise + RELEASE_DELAY))
+        for pair in self.plan.pairs:
+            self.clk_resets.append((pair.clk_fall, pair.clk_release))
+            for op in self.plan.ring:
+                if op.start_lo <= pair.ring_window[1] and op.end_hi >= pair.ring_window[0]:
+                    raise AssertionError("ring op at %d meets the resets at %d" % (op.not_before, pair.cycle))
         self.clk_resets.sort()
 
     def reset_of(self, x):
         for fall, release in self.clk_resets:
-            if fall < x < release:
+            if fall + RESET_FIRST <= x < release:
                 return fall, release
         return None
 
     def epoch_of(self, x):
         epoch = 0
         for k, (fall, release) in enumerate(self.clk_resets):
-            if x > fall:
+            if x >= fall + RESET_FIRST:
                 epoch = k
         return epoch
 
@@ -366,7 +421,7 @@ class Sim:
 
     def near_reset_entry(self, x):
         for fall, release in self.clk_resets[1:]:
-            if fall - 2 <= x <= fall + RESET_ENTRY:
+            if fall - 2 <= x <= fall + RESET_FIRST:
                 return True
         return False
 
@@ -743,14 +798,14 @@ class Sim:
         resets = {fall: release for fall, release in self.clk_resets}
         releases = {release: fall for fall, release in self.clk_resets}
         for x in range(self.end + 1):
-            # the reset clears the scheduling state at the second rising edge after the pin falls
-            if x - RESET_ENTRY in resets:
-                fall = x - RESET_ENTRY
+            # the reset clears the scheduling state at the edge that ends its first cycle
+            if x - RESET_FIRST - 1 in resets:
+                first = x - 1
                 self.held = None
-                if fall > 0 and self.release is not None and fall >= self.release:
-                    phase = (fall - self.release) % PHASES
+                if first > RESET_FIRST and self.release is not None and first >= self.release:
+                    phase = (first - self.release) % PHASES
                     if phase < PHASES - 1 and any(c is not None for c in self.config):
-                        self.held = (fall + PHASES - 1 - phase, self.config)
+                        self.held = (first + PHASES - 1 - phase, self.config)
                 self._clear_scheduling(None)
                 self.config = tuple([None] * PORTS)
             if x in releases:
@@ -804,11 +859,11 @@ class Sim:
             for op in self.watchers.pop(x, []):
                 self.read_values.setdefault(op, set()).update(self.credit_values(op.pair, x))
             # expected outputs of cycle x
-            if x < RESET_ENTRY:
+            if x <= RESET_FIRST:
                 self.expected.append((None, None, True))
-            elif x < RESET_ENTRY + 2:
-                # power-up: the clk side hears of the ring half through a synchronizer, so
-                # xbar_cfg may keep its start-up value for two cycles after the reset edge
+            elif x < RESET_FIRST + PHASES:
+                # power-up: the phase of the start-up state is unknown, so xbar_cfg may keep its
+                # value to the end of that slot
                 self.expected.append((None, 0, True))
             elif self.held is not None and x <= self.held[0]:
                 self.expected.append((self.held[1], 0, False))
@@ -838,7 +893,7 @@ class Sim:
                 else:
                     events.append((op.start_lo, op.end_hi, 0))
         for fall, release in self.clk_resets[1:]:
-            events.append((fall, fall + RESET_ENTRY + 1, 0))
+            events.append((fall, fall + RESET_FIRST + 1, 0))
         events = [ev for ev in events if ev[0] <= re]
         opts = set()
         certain_before = [ev for ev in events if ev[1] < rs]
@@ -981,6 +1036,11 @@ def write_cases(sim, outdir, command):
             cycle, length = 1, length - 1
         word = (cycle << 72) | (3 << 68) | (kind << 66) | (length << 39)
         lines.append((cycle, 3, word))
+    for pair in plan.pairs:
+        order = 1 if pair.ring_first else 2
+        word = (pair.cycle << 72) | (5 << 68) | (order << 66) | (pair.first_ps << 48) | (pair.gap_ps << 30) \
+            | (pair.second_ps << 12)
+        lines.append((pair.cycle, 5, word))
     for cycle, code, a, b in plan.marks:
         word = (cycle << 72) | (4 << 68) | (code << 60) | ((a & 0xFFFFFF) << 36) | ((b & 0xFFFFFF) << 12)
         lines.append((cycle, 4, word))
@@ -994,7 +1054,8 @@ def write_cases(sim, outdir, command):
     lines.sort(key=lambda t: (t[0], t[1]))
     with open(os.path.join(outdir, stem + ".stim.hex"), "w") as f:
         f.write(header)
-        f.write("// cycle(24) kind(4) payload(68): 1 update stream, 2 return stream, 3 reset, 4 mark, f end\n")
+        f.write("// cycle(24) kind(4) payload(68): 1 update stream, 2 return stream, 3 reset, 4 mark, 5 reset pair, "
+                "f end\n")
         for _, _, word in lines:
             f.write(hexline(word, 96) + "\n")
     # ring: [127:104] not before, [103:96] flags, [95:56] bytes, [55:40] lo, [39:24] hi, [23:16] header, [15:0] param
@@ -1900,10 +1961,11 @@ def case_reset_ring():
     plan.passthrough(t, [0x02, 0x55, 0xAA, 0x55, 0xAA]).latency1 = True
     plan.read(t, REG_ERROR)
 
-    # ring_rst_n falls at each ring cycle from the end of a write request to just before its
-    # reply, which spans the window in which the clk side has done the write and the ring side
-    # has not yet seen the acknowledge; the write lands once or not at all, nothing else changes,
-    # and the next request gets one correct reply
+    # ring_rst_n falls in each ring cycle from the last byte of a write request on, so that the
+    # reset acts at each edge from the end of the request to just before its reply, which spans
+    # the window in which the clk side has done the write and the ring side has not yet seen the
+    # acknowledge; the write lands once or not at all, nothing else changes, and the next
+    # request gets one correct reply
     pairs = [(6, 10 + k) for k in range(5)]
     schedule_ring(plan)
     first = (max(op.end_hi for op in plan.ring) + 100 - r) // PHASES
@@ -1918,7 +1980,7 @@ def case_reset_ring():
         op.nowait = True
         op.drop = True
         q = first_ring_cycle(t)
-        plan.ring_reset(ring_cycle_to_clk(q + 6 + k), 3)
+        plan.ring_reset(ring_cycle_to_clk(q + 4 + k), 3)
         plan.read(t, REG_ID)
         plan.read(t, reservation(*pair))
     t = plan.slot_cycle(first + 1050)
@@ -2105,6 +2167,84 @@ def case_reset_mid_slot():
     return plan
 
 
+def case_reset_apart():
+    plan = Plan("reset_apart", "rst_n and ring_rst_n four ring_clk cycles apart, in both orders, under traffic",
+                seed=59)
+    rng = plan.rng
+    r = plan.release
+    perm = permutation(rng)
+    depth = 13
+    partly, full = 5, 20
+    partly_in, full_in = perm.index(partly), perm.index(full)
+    rules = [([e for e in range(PORTS) if e not in (partly, full)], 36, 44, 61, 0, 10 ** 9)]
+    plan.return_policy = returns_by_rule(rules)
+    gap_ps = int(RESET_APART_NS * 1000)
+
+    # a shallow depth, then egress 5 part full and egress 20 full, neither returning anything
+    plan.write(r + 8, REG_DEPTH, depth)
+    plan.read(r + 8, REG_DEPTH)
+    plan.barrier(r + 390)
+    plan.mark(r + 400, 9, depth)
+    fill_egress(plan, partly, partly_in, 100, 9)
+    fill_egress(plan, full, full_in, 100, depth)
+    busy = [i for i in range(PORTS) if i not in (partly_in, full_in)]
+    for i in busy:
+        for s in range(100, 700):
+            plan.update(plan.slot_cycle(s, i % PHASES), i, perm[i])
+
+    def quiet(fall):
+        plan.clear_updates(fall - 2, fall + RESET_FIRST)
+
+    # ring_rst_n first, then rst_n 40 ns after it rises, with the reset of clk acting in phase 1
+    # of a slot that shows a configuration; the last ring request before them is a write
+    plan.write(plan.slot_cycle(140), reservation(1, 2), 0x5A5)
+    start = plan.slot_cycle(200)
+    while (ResetPair(start, True, 35000, gap_ps, 5000).clk_fall + RESET_FIRST - r) % PHASES != 1:
+        start += 1
+    plan.barrier(start - 40)
+    first = plan.reset_pair(start, True, 35000, gap_ps, 5000)
+    quiet(first.clk_fall)
+    after = first.clk_release
+
+    # egress 5 takes 4 more cells and egress 20 none, and the depth and cleared word stay
+    for k in range(6):
+        plan.update(plan.slot_cycle(10 + k, 1, after), partly_in, partly)
+    for k in range(3):
+        plan.update(plan.slot_cycle(10 + k, 3, after), full_in, full)
+    t = after + 200
+    plan.read(t, reservation(1, 2), "written before both resets")
+    plan.read(t, REG_DEPTH)
+    plan.read(t, REG_ERROR)
+    plan.write(t + 400, reservation(3, 4), 0x3C3)
+
+    # rst_n first, then ring_rst_n 40 ns after it rises. rst_n rises 0.3 ns after a clk edge and
+    # 1.275 ns before a ring_clk edge, so that a ring reset close behind it would meet the end of
+    # the clk reset in the ring domain. The reset of clk acts in phase 0 with a new configuration
+    # on the pins.
+    start = after + 1000
+    while (start + RESET_FIRST - after) % PHASES != 0 or \
+            abs((RING_EDGE_NS - start * CLK_NS - 19.675) % RING_NS - 1.275) > 0.01:
+        start += 1
+    plan.barrier(start - 40)
+    second = plan.reset_pair(start, False, 19675, gap_ps, 35000)
+    quiet(second.clk_fall)
+    after = second.clk_release
+
+    # room comes back one cell per return at both egresses
+    for e, i in ((partly, partly_in), (full, full_in)):
+        for k in range(3):
+            plan.update(plan.slot_cycle(10 + k, 1, after), i, e)
+        return_burst(plan, plan.slot_cycle(40, 2, after), [e], 2, 9)
+    t = after + 200
+    plan.read(t, reservation(3, 4), "written before both resets")
+    plan.read(t, reservation(1, 2))
+    plan.read(t, REG_DEPTH)
+    plan.read(t, REG_ERROR)
+    plan.end = plan.slot_cycle(120, 0, after)
+    plan.end_after_ring = True
+    return plan
+
+
 def case_credit_cap():
     plan = Plan("credit_cap", "idle pairs bank at most twice their reservation under the credit-cap sweep", seed=47)
     r = plan.release
@@ -2196,6 +2336,7 @@ CASES = {
     "no_room": case_no_room,
     "depth": case_depth,
     "reset_mid_slot": case_reset_mid_slot,
+    "reset_apart": case_reset_apart,
     "credit_cap": case_credit_cap,
 }
 

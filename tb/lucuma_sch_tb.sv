@@ -24,17 +24,11 @@ module lucuma_sch_tb;
 
   reg clk = 1'b0;
   reg ring_clk = 1'b0;
-  // Both resets are asserted by a falling edge a quarter cycle after time 0, ahead of the first
-  // clock edge, as a power-on reset holds them from the start: the reset synchronizers clear
-  // asynchronously whatever state the flip-flops start in, and the first rising edge of clk
-  // already finds the reset in effect.
-  reg rst_n = 1'b1;
-  reg ring_rst_n = 1'b1;
-  initial begin
-    #(1.25 / 4.0);
-    rst_n = 1'b0;
-    ring_rst_n = 1'b0;
-  end
+  // Power-up holds both pins low from time 0 until the first stimulus record releases them (five
+  // ring_clk cycles). The synchronizers sample the pins, so the logic starts from any state and
+  // nothing is judged before the reset has acted, at the end of clk cycle 2 and ring cycle 2.
+  reg rst_n = 1'b0;
+  reg ring_rst_n = 1'b0;
   reg [335:0] occ_update = 336'd0;
   reg [47:0] egr_credit = 48'd0;
   reg [7:0] ring_in_data = 8'd0;
@@ -156,6 +150,11 @@ module lucuma_sch_tb;
   integer both_release = -1;
   integer clk_reset_fall = -1;
   integer clk_reset_count = 0;
+  reg pair_pending = 1'b0;
+  reg pair_ring_first = 1'b0;
+  integer pair_first_ps = 0;
+  integer pair_gap_ps = 0;
+  integer pair_second_ps = 0;
   integer clear_pending = -1;
   integer release_cycle = -1;
   integer barrier_pending = 0;
@@ -209,6 +208,15 @@ module lucuma_sch_tb;
       arrival_count[b] = 0;
   endtask
 
+  // the configurations up to the edge at which the reset acts still count against the cells
+  task automatic clk_reset_fall_now();
+    rst_n = 1'b0;
+    clk_reset_fall = cycle;
+    clk_reset_count = clk_reset_count + 1;
+    release_cycle = -1;
+    clear_pending = cycle + 3;
+  endtask
+
   task automatic apply_record(input [95:0] word);
     integer port;
     integer code;
@@ -233,20 +241,21 @@ module lucuma_sch_tb;
       end
       4'd3: begin
         if (word[67:66] == 2'd3) begin
-          rst_n = 1'b0;
           ring_rst_n = 1'b0;
           both_release = cycle + word[54:39];
           for (port = 0; port < PORTS; port = port + 1)
             occupancy[port] = 0;
           depth_check = 32;
-        end else begin
-          rst_n = 1'b0;
+        end else
           clk_release = cycle + word[54:39];
-        end
-        clk_reset_fall = cycle;
-        clk_reset_count = clk_reset_count + 1;
-        release_cycle = -1;
-        clear_pending = cycle + 1;
+        clk_reset_fall_now();
+      end
+      4'd5: begin
+        pair_ring_first = word[67:66] == 2'd1;
+        pair_first_ps = word[65:48];
+        pair_gap_ps = word[47:30];
+        pair_second_ps = word[29:12];
+        pair_pending = 1'b1;
       end
       4'd4: begin
         code = word[63:60];
@@ -301,7 +310,6 @@ module lucuma_sch_tb;
     end
     if (stim_mem[stim_ptr][95:72] < cycle[23:0] && stim_mem[stim_ptr][71:68] != 4'hf)
       fail("stimulus records out of order");
-    // the configuration of the reset's own cycle still counts against the cells
     if (clear_pending == cycle)
       clear_cells();
     if (clk_release == cycle) begin
@@ -349,6 +357,34 @@ module lucuma_sch_tb;
     end
     occ_update = occ;
     egr_credit = ret;
+  end
+
+  // two resets apart: the first pin low for pair_first_ps, the other one falling pair_gap_ps after
+  // the first rises, for pair_second_ps
+  initial begin : reset_pair
+    forever begin
+      wait (pair_pending);
+      pair_pending = 1'b0;
+      if (pair_ring_first) begin
+        ring_rst_n = 1'b0;
+        #(pair_first_ps / 1000.0);
+        ring_rst_n = 1'b1;
+        #(pair_gap_ps / 1000.0);
+        clk_reset_fall_now();
+        #(pair_second_ps / 1000.0);
+        rst_n = 1'b1;
+        release_cycle = cycle + 2;
+      end else begin
+        clk_reset_fall_now();
+        #(pair_first_ps / 1000.0);
+        rst_n = 1'b1;
+        release_cycle = cycle + 2;
+        #(pair_gap_ps / 1000.0);
+        ring_rst_n = 1'b0;
+        #(pair_second_ps / 1000.0);
+        ring_rst_n = 1'b1;
+      end
+    end
   end
 
   // crossbar: expected value of every cycle, and the scoreboard
@@ -447,8 +483,9 @@ module lucuma_sch_tb;
   integer ring_ptr = 0;
   reg ring_busy = 1'b0;
   reg ring_done = 1'b0;
-  reg ring_in_reset = 1'b0;
-  integer ring_reset_fall = -100;
+  reg ring_in_reset = 1'b1;
+  integer ring_reset_fall = 0;
+  integer ring_reset_rise = -1;
   reg [39:0] out_packet;
   integer out_count = 0;
   integer out_first = 0;
@@ -480,16 +517,28 @@ module lucuma_sch_tb;
     ring_in_valid = valid;
   endtask
 
-  task automatic ring_reset_pulse(input integer length);
-    // low from this negedge for length cycles; the node is back two cycles after the pin rises
-    drive_byte(1'b0, 8'd0);
-    ring_rst_n = 1'b0;
+  // ring_in_reset runs from the ring cycle in which the pin falls to the first one out of reset
+  always @(negedge ring_rst_n) begin
     ring_in_reset = 1'b1;
     ring_reset_fall = ring_cycle;
+    ring_reset_rise = -1;
+  end
+
+  always @(posedge ring_rst_n)
+    ring_reset_rise = ring_cycle;
+
+  always @(negedge ring_clk)
+    if (ring_in_reset && ring_reset_rise >= 0 && ring_cycle >= ring_reset_rise + 2)
+      ring_in_reset = 1'b0;
+
+  // Low from this negedge for length cycles. It returns in the cycle after the pin rises, so that
+  // the next op starts in the first cycle out of reset.
+  task automatic ring_reset_pulse(input integer length);
+    drive_byte(1'b0, 8'd0);
+    ring_rst_n = 1'b0;
     repeat (length) @(negedge ring_clk);
     ring_rst_n = 1'b1;
-    repeat (2) @(negedge ring_clk);
-    ring_in_reset = 1'b0;
+    @(negedge ring_clk);
   endtask
 
   // a packet that starts while ring_rst_n is low and ends after it rises: bytes below first_after
@@ -498,8 +547,6 @@ module lucuma_sch_tb;
     integer n;
     drive_byte(1'b0, 8'd0);
     ring_rst_n = 1'b0;
-    ring_in_reset = 1'b1;
-    ring_reset_fall = ring_cycle;
     repeat (length - first_after) @(negedge ring_clk);
     for (n = 0; n < 5; n = n + 1) begin
       if (n == first_after)
@@ -508,7 +555,6 @@ module lucuma_sch_tb;
       @(negedge ring_clk);
     end
     drive_byte(1'b0, 8'd0);
-    ring_in_reset = 1'b0;
   endtask
 
   initial begin : ring_master
@@ -600,12 +646,12 @@ module lucuma_sch_tb;
     if (trace && (ring_out_valid === 1'b1 || ring_in_valid === 1'b1))
       $display("[%0d] ring cycle %0d: in %b %h out %b %h", cycle, ring_cycle, ring_in_valid, ring_in_data,
                ring_out_valid, ring_out_data);
-    if (!failed && !finished) begin
+    if (!failed && !finished && ring_cycle > 2) begin
       if (reply_head < reply_tail && ring_cycle > reply_deadline[reply_head % QUEUE_DEPTH])
         fail($sformatf("no reply to ring op %0d within %0d ring cycles", reply_op[reply_head % QUEUE_DEPTH],
                        RING_OP_MAX));
-      // the reset takes effect at the first rising edge after the pin falls
-      if (ring_in_reset && ring_cycle >= ring_reset_fall + 1 && ring_out_valid === 1'b1)
+      // a ring reset acts at the edge that ends the second ring cycle after the pin falls
+      if (ring_in_reset && ring_cycle >= ring_reset_fall + 3 && ring_out_valid === 1'b1)
         fail($sformatf("ring_out_valid high in ring cycle %0d during ring reset", ring_cycle));
       if (ring_out_valid === 1'b1) begin
         if (out_count == 0) begin
@@ -661,7 +707,7 @@ module lucuma_sch_tb;
           fail($sformatf("packet on ring_out broken after %0d bytes in ring cycle %0d", out_count, ring_cycle));
         out_count = 0;
       end
-      if (!ring_rst_n)
+      if (ring_in_reset && ring_cycle >= ring_reset_fall + 2)
         out_count = 0;
     end
   end
