@@ -7,7 +7,8 @@ area, pin, timing, clock and power budgets. Each finding below has a failing
 case, a fix that the design carries, and the test or run that covers it. Test
 names are runs of the top-level testbench (``+test=NAME``) or the project's own
 scripts and flow runs. A second review of the plan, made against the first RTL,
-gave DR-11 to DR-15. The plan for release 1.1 (spare cells in the base, and the
+gave DR-11 to DR-15. DR-16 and DR-17 are faults of the reset scheme found after
+release 1.1. The plan for release 1.1 (spare cells in the base, and the
 credit-cap revision as a change in metal and via layers on them) was reviewed in
 the same way and gave RR-1 to RR-5, in the second table.
 
@@ -175,6 +176,32 @@ the same way and gave RR-1 to RR-5, in the second table.
        power-up clears keeps the slot's end.
      - ``reset_mid_slot``: ``rst_n`` falling in each of the four phases under
        traffic, then every egress takes exactly 32 cells
+   * - DR-16
+     - high
+     - ``rst_n`` alone falls late in a phase-3 cycle while a new configuration
+       is due. With the assertion taken straight from the pin, the reset net
+       reaches the ``xbar_slot`` flop before the edge and some ``xbar_cfg`` flops
+       after it, so valid entries stand for a slot with ``xbar_slot`` low and are
+       never charged, and a split entry connects an ingress that was not
+       granted. A write of ``EGRESS_DEPTH`` and a request taken off the ring
+       split in the same way.
+     - Each reset synchronizer passes the assertion through its two flops as
+       well as the release, so a domain's reset changes only at its clock edge
+       and reaches every register on a timed path.
+     - ``make reset-edge``: each unit twice at 20 ps and 1,100 ps of reset
+       skew, both resets swept across the edges in question. It fails on the
+       old synchronizer (``make reset-edge-broken``)
+   * - DR-17
+     - medium
+     - A ring reset released 1 to 21 ns before ``rst_n`` falls, or the reverse,
+       is taken by one domain as a power-up while the other sees a single
+       reset: counters and ``EGRESS_DEPTH`` go back to 32 under cells in the
+       buffers, and the last ring request is applied again.
+     - The specification requires two single resets to be at least four
+       ``ring_clk`` cycles apart, from the rise of one pin to the fall of the
+       other.
+     - ``reset_apart``: both orders four ``ring_clk`` cycles apart under
+       traffic, checked as two single resets
 
 Release 1.1 plan
 ----------------

@@ -143,18 +143,23 @@ ingress number is given. ``xbar_cfg`` then holds for the rest of the slot, and
 appears twice.
 
 A configuration on the pins is never cut short by a reset of ``clk`` alone,
-because the crossbar may already be moving its cells. Let ``E`` be the first
-rising edge of ``clk`` after ``rst_n`` falls. ``xbar_slot`` is 0 from ``E`` until
+because the crossbar may already be moving its cells. Let ``E`` be the edge at
+which a reset of ``clk`` takes effect, the end of the first cycle in reset
+(Resets). ``xbar_slot`` is 0 from ``E`` until
 the release, and no new configuration starts. When the cycle that ends at ``E``
 is in phase 0, 1 or 2, ``xbar_cfg`` keeps its value to the end of that slot (the
 end of its phase-3 cycle) and is 0 from then until the release. When that cycle
 is in phase 3, ``xbar_cfg`` is 0 from ``E`` on. For example, with ``rst_n``
 falling in a phase-0 cycle that shows a new configuration, the configuration
 stays on the pins for the whole slot and is charged once, as usual. At power-up
-(both resets together) ``xbar_slot`` is 0 from ``E`` on, and ``xbar_cfg`` is 0
-from the second edge after ``E`` at the latest, because the ``clk`` side learns of
-the ``ring_rst_n`` half of a power-up through a synchronizer. The counters are
-initialized then, so a cut configuration costs no credit.
+(both resets together) ``xbar_slot`` is also 0 from ``E`` on. ``xbar_cfg`` behaves
+as for ``rst_n`` alone until the ``clk`` side learns of the ``ring_rst_n`` half of
+the power-up, 11 to 34 ns after ``ring_rst_n`` falls, through the ring domain's
+reset synchronizer and a synchronizer of its own. From the next edge on it is 0,
+so a configuration still in its slot then is cut, and the counters are
+initialized at that edge, so the cut costs no credit. When both pins fall
+together, the ``rst_n`` half acts first and ``xbar_cfg`` ends its slot as for
+``rst_n`` alone.
 
 Egress credit returns
 ---------------------
@@ -167,7 +172,8 @@ which it appears (phase 0) with ``xbar_slot`` high. Both can happen in one cycle
 
 The counters are 8-bit two's complement. A charge lowers a counter by one and
 stops at -128. A return that would take the counter above ``EGRESS_DEPTH``
-leaves it at ``EGRESS_DEPTH`` and sets bit 1 of ``ERROR``. The counters and the
+leaves it at ``EGRESS_DEPTH`` and sets bit 1 of ``ERROR``. A return and a charge
+counted in the same edge cancel, so that return is never excess. The counters and the
 ``egr_credit`` input register are initialized to 32 and to 0 only when
 ``rst_n`` and ``ring_rst_n`` are asserted together, so returns are counted while
 ``clk`` logic alone is in reset.
@@ -241,7 +247,9 @@ get nothing until the egress drained.
 In both iterations the ingress takes the highest urgency class, and among pairs
 of that class the first output at or after its nomination pointer, counting upward and
 wrapping from 47 to 0. When a nomination is granted, the pointer moves to the
-granted output plus one (47 wraps to 0), from the next nomination on.
+granted output plus one (47 wraps to 0), from the first nomination after ``gnt_in``
+has carried the grant, which is NOM1 of matching ``m + 2`` for a first-iteration
+grant and NOM1 of ``m + 3`` for a second-iteration one.
 
 Grant
 ~~~~~
@@ -312,10 +320,13 @@ The header holds reply (bit 7), write (bit 6), error (bit 5) and the node number
 (bits 4..0). The scheduler is node 0. A request (bit 7 low) for node 0 is taken
 off the ring and answered by a reply with bit 7 set, the write and node bits
 copied and the error bit set when the access failed. Every other packet passes
-to ``ring_out`` unchanged, one ``ring_clk`` cycle later. The reply leaves between
-packets. Bytes that arrive while a reply is leaving wait in an 8-byte buffer and
-follow it. The master keeps at most one request to node 0 waiting for its
-reply, and a second one is dropped without a reply.
+to ``ring_out`` unchanged. The reply leaves between packets. Bytes that arrive
+while a reply is leaving wait in an 8-byte buffer and follow it. Every passing
+packet leaves one cycle after it arrives, or one idle cycle after the packet
+ahead of it on ``ring_out`` if that is later. The master keeps at most one request
+to node 0 waiting for its reply, and a second one is dropped without a reply. A
+request waits for its reply until the reply's last byte is on ``ring_out``, and
+one that arrives before then is dropped.
 
 Registers
 ~~~~~~~~~
@@ -342,7 +353,7 @@ Registers
      - ``ERROR``
      - read, write 1 to clear
      - 0
-     - bit 0 cell count underflow, bit 1 excess egress return, bit 2 update for an output of 48 or more, bit 3 update less than four cycles after the last one of its ingress
+     - bit 0 cell count underflow, bit 1 excess egress return, bit 2 update for an output of 48 or more, bit 3 update less than four cycles after the last accepted one of its ingress; a new error in the cycle of a clear of its bit leaves the bit set
    * - ``0x0003``
      - ``FRAME``
      - read
@@ -359,8 +370,12 @@ Registers
      - 0
      - credit of pair ``(i, o)``, 16-bit two's complement
 
-``i`` and ``o`` run from 0 to 47. An access to any other address, or a write to a
-read-only register, is answered with the error bit set and changes nothing.
+``i`` and ``o`` run from 0 to 47. Write data bits above a register's field are
+ignored. An ``ERROR`` bit is set at the end of cycle ``t + 1`` for an update in
+cycle ``t`` (bits 2 and 3), at the end of cycle ``t + 2`` for a return in cycle ``t``
+(bit 1), and at the end of cycle ``c0 + 14`` for a grant of matching ``m`` (bit 0),
+two cycles after that grant leaves on ``xbar_cfg``. An access to any other address, or a write to a read-only register, is
+answered with the error bit set and changes nothing.
 A pair access (``RESERVATION`` or ``CREDIT``) uses a phase pair of the pair's
 credit SRAM that no grant uses. It reads the word and writes it back, with the
 new reservation for a write. It has priority over the sweep in that phase pair.
@@ -384,25 +399,41 @@ Resets
    * - ``ring_rst_n`` alone
      - the ring node drops the packet it is receiving or sending, including one whose first bytes arrive in reset and the rest after the release; its buffer empties and ``ring_out_valid`` is 0; scheduling goes on
 
-Both resets are asynchronous at the pins and are synchronized inside, so a reset
-pulse must last at least three cycles of its clock, and a power-up must hold both
-pins low together for at least three ``ring_clk`` cycles. A reset takes effect at the
-first rising edge of its clock after the pin falls, and the first cycle out of
-reset is the second after the pin rises. An update or a ring byte in the
-cycle in which its reset pin falls is ignored.
+Both resets are asynchronous at the pins. Each is sampled by a two-flop
+synchronizer of its own clock when it falls as well as when it rises, so the
+logic behind it sees the reset change only at a clock edge. When a reset pin
+falls in cycle ``t`` of its clock, cycle ``t + 2`` is the first cycle in reset,
+and the reset takes effect at the rising edge that ends it. When the pin rises
+in cycle ``t``, cycle ``t + 2`` is the first cycle out of reset. A pin that
+changes within the setup and hold window of the edge that ends cycle ``t`` may be
+seen one cycle later, and cycle ``t + 3`` is then the first in or out of reset.
+Outputs that a reset clears change at the edge at which it takes effect.
+
+A reset pulse must last at least three cycles of its clock, and a power-up must
+hold both pins low together for at least four ``ring_clk`` cycles. Two resets
+that are not a power-up must be at least four ``ring_clk`` cycles apart, from the
+rise of one pin to the fall of the other.
+
+Updates on ``occ_update`` and bytes on ``ring_in`` in the cycles in reset are
+ignored. Those of the two cycles before the first cycle in reset are taken as
+usual, and the reset then acts on what they started as on anything else in
+flight: a reset of ``clk`` clears every backlog count, and a reset of
+``ring_clk`` drops a packet that is not yet complete and the reply of a request
+already taken. Returns on ``egr_credit`` are counted in every cycle of a reset of
+``clk`` alone.
 
 Every SRAM word has a cleared flag that drops in the first cycle of a ``clk``
-reset. An access that finds its word's flag down reads the word as zero, writes
-it back as zero (with the new reservation for a ``RESERVATION`` write) and raises
-the flag, so every later read sees zero until the word is written. This holds
-for pair accesses over the ring as well as for updates, grants and the sweep.
+reset. An access that finds its word's flag down works from a word of zero (a
+grant leaves credit -1, an update one cell), writes the result (with the new
+reservation for a ``RESERVATION`` write) and raises the flag. This holds for pair
+accesses over the ring as well as for updates, grants and the sweep.
 So the scheduler takes updates from the first cycle after reset, each starts
 its pair from zero cells, and a credit or reservation of before the reset never
 comes back.
 
 While ``clk`` logic is in reset, a request that reaches it over the ring is
 answered with the error bit set, including one already on its way when the reset
-began. A request reaches the ``clk`` side at most once, so a write is never
+began. A request answered with the error bit set has changed nothing. A request reaches the ``clk`` side at most once, so a write is never
 applied twice, and exactly one reply is sent for each request taken, except that
 a reset of ``ring_clk`` drops the reply of a request in flight. The write of such
 a request may or may not take effect, and the next request waits until the

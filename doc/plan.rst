@@ -32,8 +32,8 @@ Clocks and resets
 The setup uncertainty is 30 ps and the hold uncertainty 10 ps in both modes. In
 mode ``shift`` both clocks run at 100 MHz with ``scan_en`` high.
 
-``rst_n`` is synchronized by ``sch_reset_sync`` (asynchronous assertion, two-flop
-release) and then drives a synchronous reset. It is registered once more on its
+``rst_n`` is synchronized by ``sch_reset_sync`` (two flops, for the assertion as
+well as the release) and then drives a synchronous reset. It is registered once more on its
 way to each slice, so the slices leave reset one cycle after the top logic.
 Note that this does not disturb the phase, because each slice takes its phase from
 the slot timer through ``slot_in`` and not from its own reset. ``ring_rst_n`` has
@@ -43,7 +43,12 @@ both asserted. Only a power-up reset initializes the egress counters, the
 ``egr_credit`` register, ``EGRESS_DEPTH`` and the ring bridge toggles.
 
 Every flop has a synchronous reset or none, because no ASAP7 scan flop has an
-asynchronous one. The only asynchronous flops are inside ``sch_reset_sync``.
+asynchronous one. The reset synchronizers pass the assertion through their two
+flops as well, so that each domain's reset changes only at its own clock edge.
+Registers that must take one decision at the reset edge (the crossbar output
+registers, ``EGRESS_DEPTH`` with the counters' change, the bridge's held request)
+then see it at the same edge, which an asynchronous assertion spread over the
+die would not give.
 
 Matching pipeline
 -----------------
