@@ -334,9 +334,11 @@ port paths must stay within 62.5 ps of the mean.
 The top is built against the routed slice's views from its first stage, and
 every top stage first brings the slice up to date. The clock tree and global
 route stages repair hold with a margin of 15 ps, and a post-route ECO
-(``make top-eco``) repairs slew, load and what hold is left with buffers among
-locked cells, routes the change incrementally and writes the final report and
-GDS. The slice's own flow ends with a setup ECO that swaps threshold voltage.
+(``make top-eco``, ``make top-eco3``) repairs slew, load and what hold is left
+with buffers among locked cells, routes the change incrementally and writes the
+final report and GDS. Its third round also mends the clock on the extracted
+layout: region groups that come more than 50 ps after the mean take SLVT clock
+buffers, and a clock sink more than 50 um from its driver gets repeaters. The slice's own flow ends with a setup ECO that swaps threshold voltage.
 
 Power
 -----

@@ -285,23 +285,18 @@ if {$level eq "sch_slice"} {
 }
 
 # scan: every flop has a scan twin
-# The reset synchronizers' flops have an asynchronous reset, which no scan flop has, and stay
-# out of the chains.
 set plain {}
 set scan {}
-set synchronizers 0
 foreach inst $cells {
   set name [[$inst getMaster] getName]
   if {[string match SDFH* $name]} {
     lappend scan $inst
-  } elseif {[string match DFFASR* $name] && [string match u_*reset.* [$inst getName]]} {
-    incr synchronizers
   } elseif {[regexp {^(DFF|SDF|DHL|DLL)} $name]} {
     lappend plain [$inst getName]
   }
 }
 verdict "scan flops" [expr {[llength $plain] == 0}] \
-  "[llength $scan] SDFH, $synchronizers in reset synchronizers, [llength $plain] others [lrange $plain 0 2]"
+  "[llength $scan] SDFH, [llength $plain] others [lrange $plain 0 2]"
 
 # scan chains
 # The flow's chain order file beside the database lists each chain from scan_in to scan_out,

@@ -3,7 +3,7 @@
 .PHONY: signoff signoff-resume signoff-summary
 
 # stages and configurations
-TOP_FINAL_TARGET ?= top-eco
+TOP_FINAL_TARGET ?= top-eco4
 # credit-cap revision
 ECO_TARGETS ?= slice-eco-final top-ecorev
 ECO_CONFIGS ?= signoff/sch_slice-eco.toml signoff/lucuma_sch-eco.toml
@@ -52,9 +52,9 @@ SIGNOFF_SIDE = nice -n 10
 # what each step waits for
 slice_checks = $(filter %@sch_slice,$(SIGNOFF_CHECKS)) check-floorplan check-floorplan-broken reserve-fill-broken
 top_checks = $(filter %@lucuma_sch,$(SIGNOFF_CHECKS)) flat-timing flat-timing-broken
-signoff_after_top-eco = slice-final
+signoff_after_$(TOP_FINAL_TARGET) = slice-final
 signoff_after_slice-eco-final = slice-final
-signoff_after_top-ecorev = top-eco slice-eco-final
+signoff_after_top-ecorev = $(TOP_FINAL_TARGET) slice-eco-final
 signoff_after_signoff-sch_slice = slice-final
 # A top's levels check reads its slice's own sign-off run, so each top's run waits for it.
 signoff_after_signoff-lucuma_sch = $(TOP_FINAL_TARGET) signoff-sch_slice

@@ -195,7 +195,7 @@ $(TOP_FINAL_STAMP): | $(TOP_ROUTE_STAMP)
 # that it changes are timed on their global routes, which read one scan path 16 ps longer than
 # extraction did. The second round starts from the first one's extraction: each pin still over
 # a capacitance or slew limit at any corner, and hold with a margin. Each round places its cells
-# among locked ones and routes incrementally; the final report and GDS are those of eco2.
+# among locked ones and routes incrementally.
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/lucuma_sch/eco
 TOP_ECO2_RESULTS = $(TOP_WORK)/results/asap7/lucuma_sch/eco2
 ECO_HOLD_MARGIN = 10
@@ -243,6 +243,86 @@ $(TOP_ECO_STAMP):
 top-eco2:
 	$(top_eco2)
 	$(MAKE) --no-print-directory top-clocks TOP_CLOCK_STAGE=6_final TOP_RESULTS=$(TOP_ECO2_RESULTS)
+
+# The third round mends the clock on the second round's extraction (eco_clocks.tcl): the region
+# groups that come more than ECO_CLOCK_LATE ps after the mean take SLVT clock buffers, and clock
+# sinks farther than ECO_CLOCK_REACH um from their driver get repeaters. Pins over a limit and
+# hold with a margin of ECO3_HOLD_MARGIN ps follow as before, the scan outputs' hold against a
+# tighter budget (eco_scan_out.sdc).
+TOP_ECO3_RESULTS = $(TOP_WORK)/results/asap7/lucuma_sch/eco3
+ECO_CLOCK_LATE = 50
+ECO_CLOCK_REACH = 50
+ECO_CLOCK_STEP = 25
+ECO_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+ECO3_HOLD_MARGIN = 16
+.PHONY: top-eco3 top-stamp-eco3
+
+define top_eco3
+mkdir -p $(TOP_ECO3_RESULTS)
+cat $(TOP_SDC) $(TOP_FLOW)/eco_scan_out.sdc > $(TOP_ECO3_RESULTS)/eco_repair.sdc
+$(ORFS_TOP) run RUN_SCRIPT=$(TOP_FLOW)/eco_clocks.tcl RUN_LOG_NAME_STEM=7_1_eco_route \
+  FLOW_VARIANT=eco3 ECO_INPUT=$(TOP_ECO2_RESULTS)/6_final.odb ECO_SPEF=$(TOP_ECO2_RESULTS)/6_final.spef \
+  ECO_SDC=$(TOP_ECO3_RESULTS)/eco_repair.sdc ECO_OUTPUT=$(TOP_ECO3_RESULTS)/6_1_fill.odb ECO_REPAIR="limits hold" \
+  ECO_HOLD_MARGIN=$(ECO3_HOLD_MARGIN) ECO_LIMIT_BUFFER=$(ECO_LIMIT_BUFFER) ECO_CLOCK_LATE=$(ECO_CLOCK_LATE) \
+  ECO_CLOCK_REACH=$(ECO_CLOCK_REACH) ECO_CLOCK_STEP=$(ECO_CLOCK_STEP) ECO_CLOCK_BUFFER=$(ECO_CLOCK_BUFFER)
+cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/scan_chains.txt $(TOP_ECO3_RESULTS)/
+$(ORFS_TOP) FLOW_VARIANT=eco3 do-6_report
+$(ORFS_TOP) FLOW_VARIANT=eco3 do-gds
+$(ORFS_TOP) FLOW_VARIANT=eco3 run RUN_SCRIPT=$(CURDIR)/flow/common/cell_report.tcl \
+  RUN_LOG_NAME_STEM=7_2_cell_report REPORT_ODB=6_final.odb
+endef
+
+TOP_ECO3_HASH := $(call content_hash,$(TOP_FLOW)/eco_clocks.tcl $(TOP_FLOW)/eco_scan_out.sdc $(CURDIR)/flow/common/eco_route.tcl \
+  $(CURDIR)/flow/common/slack.tcl,$(TOP_ECO_HASH) $(ECO3_HOLD_MARGIN) $(ECO_CLOCK_LATE) $(ECO_CLOCK_REACH) $(ECO_CLOCK_STEP) \
+  $(ECO_CLOCK_BUFFER) $(call recipe_text,top_eco3))
+TOP_ECO3_STAMP = $(TOP_STAMPS)/eco3-$(TOP_ECO3_HASH)
+
+top-eco3: top-eco
+	$(MAKE) --no-print-directory top-stamp-eco3
+
+top-stamp-eco3: $(TOP_ECO3_STAMP)
+
+$(TOP_ECO3_STAMP):
+	rm -f $(TOP_STAMPS)/eco3-*
+	$(top_eco3)
+	$(MAKE) --no-print-directory top-clocks TOP_CLOCK_STAGE=6_final TOP_RESULTS=$(TOP_ECO3_RESULTS)
+	mkdir -p $(TOP_STAMPS) && touch $@
+
+# The fourth round is the third's script again on the third round's extraction, for the hold
+# that the repeaters moved and the ring clock's wire that one buffer did not split enough (its
+# clock repairs find nothing left to do). Sign-off reads eco4.
+TOP_ECO4_RESULTS = $(TOP_WORK)/results/asap7/lucuma_sch/eco4
+.PHONY: top-eco4 top-stamp-eco4
+
+define top_eco4
+mkdir -p $(TOP_ECO4_RESULTS)
+cat $(TOP_SDC) $(TOP_FLOW)/eco_scan_out.sdc > $(TOP_ECO4_RESULTS)/eco_repair.sdc
+$(ORFS_TOP) run RUN_SCRIPT=$(TOP_FLOW)/eco_clocks.tcl RUN_LOG_NAME_STEM=7_1_eco_route \
+  FLOW_VARIANT=eco4 ECO_INPUT=$(TOP_ECO3_RESULTS)/6_final.odb ECO_SPEF=$(TOP_ECO3_RESULTS)/6_final.spef \
+  ECO_SDC=$(TOP_ECO4_RESULTS)/eco_repair.sdc ECO_OUTPUT=$(TOP_ECO4_RESULTS)/6_1_fill.odb ECO_REPAIR="limits hold" \
+  ECO_HOLD_MARGIN=$(ECO3_HOLD_MARGIN) ECO_LIMIT_BUFFER=$(ECO_LIMIT_BUFFER) ECO_CLOCK_LATE=$(ECO_CLOCK_LATE) \
+  ECO_CLOCK_REACH=$(ECO_CLOCK_REACH) ECO_CLOCK_STEP=$(ECO_CLOCK_STEP) ECO_CLOCK_BUFFER=$(ECO_CLOCK_BUFFER)
+cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/scan_chains.txt $(TOP_ECO4_RESULTS)/
+$(ORFS_TOP) FLOW_VARIANT=eco4 do-6_report
+$(ORFS_TOP) FLOW_VARIANT=eco4 do-gds
+$(ORFS_TOP) FLOW_VARIANT=eco4 run RUN_SCRIPT=$(CURDIR)/flow/common/cell_report.tcl \
+  RUN_LOG_NAME_STEM=7_2_cell_report REPORT_ODB=6_final.odb
+endef
+
+TOP_ECO4_HASH := $(call content_hash,$(TOP_FLOW)/eco_clocks.tcl $(TOP_FLOW)/eco_scan_out.sdc \
+  $(CURDIR)/flow/common/eco_route.tcl $(CURDIR)/flow/common/slack.tcl,$(TOP_ECO3_HASH) $(call recipe_text,top_eco4))
+TOP_ECO4_STAMP = $(TOP_STAMPS)/eco4-$(TOP_ECO4_HASH)
+
+top-eco4: top-eco3
+	$(MAKE) --no-print-directory top-stamp-eco4
+
+top-stamp-eco4: $(TOP_ECO4_STAMP)
+
+$(TOP_ECO4_STAMP):
+	rm -f $(TOP_STAMPS)/eco4-*
+	$(top_eco4)
+	$(MAKE) --no-print-directory top-clocks TOP_CLOCK_STAGE=6_final TOP_RESULTS=$(TOP_ECO4_RESULTS)
+	mkdir -p $(TOP_STAMPS) && touch $@
 
 # reports
 

@@ -109,7 +109,7 @@ release run gave again under the release bars:
 
 | target | specification | 1.1 | run | commit |
 |---|---|---|---|---|
-| grants per port per slot; update to crossbar, idle | >= 1.0; <= 20 cycles | 1.0; 16 | whole `signoff run --record` of the base slice, bench | fc4df7d |
+| grants per port per slot (full-rate permutation workload); update to crossbar, idle | >= 1.0; <= 20 cycles | 1.0 (saturated uniform traffic, every pair backlogged, gets about 0.9, the limit of the two-iteration matching); 16 | whole `signoff run --record` of the base slice, bench | fc4df7d |
 | cells at synthesis | slice 53,000, top 24,000 | 46,648; 11,955 | sign-off of each base level, size | fc4df7d, 602ea09 |
 | spare cells | slice 1 to 2 %, top about 1 % | slice 918 (1.76 %), top 121 and 22 ties (0.64 %) | the final stages' cell reports (`runs/release_1_1_base.rst`) | fc4df7d, 602ea09 |
 | slice utilization at first placement | 52 % | 53.1 % | `make check-final LEVEL=sch_slice` | fc4df7d |
@@ -171,7 +171,7 @@ and the commit of the files that ran it, and `runs/runs.rst` lists every run.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| grants per port per slot (workload) | >= 1.0 | 1.0 | release run, whole `signoff run --record` of the slice, `+test=workload` | 393c1f2 |
+| grants per port per slot (full-rate permutation workload) | >= 1.0 | 1.0 | release run, whole `signoff run --record` of the slice, `+test=workload` | 393c1f2 |
 | update to crossbar, idle (cycles) | <= 20 | 16 | same run, `+test=latency` | 393c1f2 |
 | slice cells (synthesis) | 26,500 planned, 53,000 limit | 46,648 | release run, `make slice-final` | 393c1f2 |
 | top cells (synthesis) | 12,000 planned, 24,000 limit | 11,955 | release run, `make top-final` | 393c1f2 |
@@ -290,7 +290,7 @@ Only SIGNOFF PASS from `signoff run` counts as signed off.
 This installs what is missing from the distribution's packages and runs
 `make ci`: the testbench, coverage and mutants at both levels through `signoff
 run --only lock,design,bench,coverage,mutants`, the ring bridge's unit bench and
-its broken twin, the slice flow through global placement with its gate
+the reset-edge bench with their broken twins, the slice flow through global placement with its gate
 (unconstrained endpoints, unmatched constraints, illegal macros, open supplies)
 and the floorplan check with its broken case, and `signoff run --early` on both
 levels. The two bench runs and the flow run side by side on 5, 5 and 4 cores,
@@ -309,7 +309,7 @@ earlier ones 20 to 25 minutes (`runs/runs.rst`).
 | `make slice-views` | slice LEF and Liberty per corner, one session a corner, from its furthest stage, in `build/sch_slice/views/` |
 | `make slice-rc-correlation` | placement wire estimates against extraction on the routed slice, signal and clock nets |
 | `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | top databases, netlist, SPEF and GDS with the slices merged, in `build/lucuma_sch/`; each first brings the slice up to date and reads the routed slice's views |
-| `make top-eco` | the top's post-route ECO in two rounds: slew, load and hold repair, then from the first round's extraction the pins over a limit at any corner or within 5 % of their capacitance limit, and hold with a 12 ps margin; cells placed among locked cells and routed incrementally; final report and GDS in `build/lucuma_sch/results/asap7/lucuma_sch/eco2/`, which sign-off reads |
+| `make top-eco`, `top-eco3`, `top-eco4` | the top's post-route ECO in four rounds: slew, load and hold repair, then from the first round's extraction the pins over a limit at any corner or within 5 % of their capacitance limit, and hold with a 12 ps margin; the third round, from the second's extraction, gives the clock buffers of region groups more than 50 ps after the mean their SLVT twins and far clock sinks repeaters, and repairs limits and hold with a 16 ps margin (60 ps more on the scan outputs), and the fourth runs the same script on the third's extraction; cells placed among locked cells and routed incrementally; final report and GDS in `build/lucuma_sch/results/asap7/lucuma_sch/eco4/`, which sign-off reads |
 | `make slice-eco-final`, `top-ecorev` | the credit-cap revision in metal and via layers only: the hand-mapped patch `eco/sch_sweep_spares.v` wired onto the routed base slice's own spare cells, its changed nets routed with every other wire held, in rounds that release the held neighbours which the router's checker, run on the database, finds in a spacing violation with them, final report and GDS in `build/sch_slice/results/asap7/sch_slice/eco_metal/`, which sign-off reads; and the base top's layout with the revision's slice views and GDS |
 | `make handoff` | for each level and revision, GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode in `build/handoff/CONFIG/` |
 | `make slice-eco-image` | `runs/sch_slice_eco_route.png`, the credit-cap slice with only the wires that its stage routed |
@@ -321,7 +321,7 @@ earlier ones 20 to 25 minutes (`runs/runs.rst`).
 | `make release` | `signoff run --release` on each configuration again, side by side, on a built folder |
 | `make gds-layers` | the credit-cap slice's GDS against the base slice's, layer by layer and by placed cells; passes when only metal and via layers differ (`gds-layers-broken` must fail) |
 | `make eco-rtl`, `eco-gates` | the credit-cap revision's RTL (the frozen RTL with `eco/sch_sweep.patch`) in `build/eco/rtl`, and its added cells against the limit of 100 |
-| `make unit-bench` | the ring bridge's unit bench |
+| `make unit-bench`, `reset-edge` | the ring bridge's unit bench, and the reset-edge bench (each unit twice on a skewed reset net); each has a `-broken` twin that must fail |
 
 Each stage is redone when the content of its inputs changes. `build/` is a
 scratch folder and is never committed.
