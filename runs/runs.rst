@@ -823,3 +823,47 @@ violation count. A dash means the stage did not produce the figure.
      - -
      - -
      - ``make_signoff_1_1.rst``
+   * - synchronized reset assertion: make signoff --record (00:22 to 02:57 UTC); slices rebuilt as in 1.1, SIGNOFF PASS (28 and 29 passed); top rebuilt with two ECO rounds, SIGNOFF FAIL, 27 passed (port register skew 68.2 ps, ring synchronizer clock slew 291 ps, ring clock root slew 397 ps); flat timing: shift hold -9.9 ps at FF
+     - 6aef3e3
+     - both
+     - sign-off
+     - +18.9
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 2,580
+     - ``reset_sync.rst``
+   * - third top ECO round (clock): clocks pass; ring clock root still 397 ps (its repeater legalized off slice 4), first synchronizer flop's scan input -19.3 ps of hold at FF; run stopped after its timing checks
+     - 093e6a5
+     - top
+     - sign-off
+     - -
+     - -
+     - -19.3
+     - 0
+     - 0
+     - -
+     - ``reset_sync.rst``
+   * - fourth top ECO round: SIGNOFF FAIL, 28 passed, electrical alone (ring clock root slew 0.403 ns against 0.32); clocks pass; flat timing passes at both revisions (func hold +10.5 ps at FF)
+     - 093e6a5
+     - top
+     - sign-off
+     - +19.6
+     - 0
+     - +12.8
+     - 0
+     - 0
+     - 2,606
+     - ``reset_sync.rst``
+   * - CI on a clean clone with an empty HOME: all eight steps passed, 1,199 s (04:03 to 04:23 UTC, beside the top's fourth ECO round)
+     - 093e6a5
+     - both
+     - CI
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

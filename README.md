@@ -9,7 +9,7 @@ ports, sixteen SRAMs) under the top level `lucuma_sch`, which holds the
 nomination and grant spine, the egress credit counters, the slot timer and the
 register ring.
 
-![1.1 base top (602ea09) after detailed routing and both ECO rounds: six slices round the spine band](runs/lucuma_sch_route.png)
+![Top with the synchronized resets after detailed routing and four ECO rounds (093e6a5): six slices round the spine band](runs/lucuma_sch_route.png)
 
 The specification is in `doc/interface.rst` (pins, registers, matching rules,
 resets), the implementation plan with its floorplan, budgets and clocking in
@@ -19,6 +19,66 @@ resets), the implementation plan with its floorplan, budgets and clocking in
 
 RTL freeze: commit 89324d3. Later RTL changes need a reason from a report, a
 review or a failing test.
+
+### After 1.1: reset synchronizers
+
+The reset synchronizers now pass the assertion through their two flops as well
+as the release (de1a5f7), so each domain's reset changes only at its own clock
+edge and reaches every register on a timed path (DR-16, `runs/reset_sync.rst`).
+A reset takes effect two cycles after its pin falls, and the specification,
+model and testbench follow (4d1c4c3, 6aef3e3). The specification also states
+the spacing of two single resets (four `ring_clk` cycles, DR-17) and the
+outcomes that it left open. The slice is unchanged and rebuilt with 1.1's sign-off
+figures; the top
+was built again from synthesis, with two more post-route ECO rounds that mend
+its clock (093e6a5).
+
+Closed here:
+
+- `make reset-edge` (unit bench, in CI) runs each affected unit twice on a
+  reset net with 20 ps and 1,100 ps of skew and passes; on the old
+  synchronizer, `make reset-edge-broken`, it fails in all three units.
+- The testbench's twelve runs pass on the RTL, with `reset_apart` (two single
+  resets four `ring_clk` cycles apart, both orders), which fails with the
+  resets 0 to 1 ns apart; coverage 99.4 % of lines and 99.2 % of branches,
+  mutants 29 of 30 and 17 of 20 (sign-off run of 6aef3e3's top).
+- The slice, rebuilt from 6aef3e3: SIGNOFF PASS, 28 passed, setup +24.7 ps,
+  hold +10.5 ps, the figures of 1.1; the credit-cap slice SIGNOFF PASS, 29
+  passed.
+- Flat timing across both levels of the base passes in both modes (`make
+  flat-timing` on the fourth round, 093e6a5): func setup +15.0 ps at SS and hold
+  +10.5 ps at FF; shift hold +10.5 ps at FF. The credit-cap revision's flat
+  timing (`make flat-timing-eco`) gives the same figures.
+- CI on a clean clone of 093e6a5 with an empty HOME passed all eight steps
+  (the two new ones are the reset-edge bench and its broken twin) in 1,199 s,
+  beside the top's fourth ECO round.
+
+Open here:
+
+- The top is not signed off. Its sign-off run on the fourth ECO round
+  (`signoff run --record`, 093e6a5) gave SIGNOFF FAIL, 28 passed, failed: electrical. Its one
+  miss is the slew at the input of the ring clock's root buffer,
+  `clkbuf_0_ring_clk/A`, 0.403 ns at SS against 0.32. The ring clock's pin is
+  on the north edge and its tree's root in the band, so the wire between them
+  crosses slice 4. The second ECO round's limits step split that wire with a
+  buffer, whose new net is routed as a signal net (6.4 kOhm and 36.8 fF
+  extracted for the half it drives), and a buffer halfway along can't stand
+  over the slice, so each later split was legalized back beside its driver.
+  The fix left for the next run is to keep that wire a clock net on M4 to M7,
+  or to place the ring tree's root by its pin. The other checks pass: setup
+  +19.6 ps at SS, hold +12.8 ps at FF, clocks (port register skew within
+  62.5 ps), DRC, LVS, gate simulation, crossings and levels.
+- The credit-cap top, the same database with the revision's slice views:
+  its sign-off run was still in DRC at landing; its other checks had run, and
+  only electrical had failed, on the same pin.
+- The credit-cap revision's benches hold twelve runs already, so
+  `reset_apart` runs on the base alone; on the patched RTL it passed in a
+  scratch run.
+- Release 1.1 (80aeee9) is the last release; no clean `make signoff` has run
+  on this state, and `runs/signoff.csv` still holds 1.1's figures, since the
+  top is not signed off. Setup at SS is +19.6 ps against 1.1's +142.5 ps; the
+  worst path is an occupancy input's port path through hold buffers, and the
+  cause of the loss was not studied.
 
 ### Release 1.1
 
