@@ -63,8 +63,8 @@ the commit and the checksum of each source. CONFIG is ``lucuma_sch`` or
 ``lucuma_sch-eco`` for the block, and ``sch_slice`` or ``sch_slice-eco`` for the
 slice's own views, which the block's netlist and timing models refer to.
 ``HANDOFF_BUILD=0`` writes the views from the final databases as they stand. The
-base block comes from the fourth round of the top's post-route ECO (``make
-top-eco4``) and the credit-cap block from ``make top-ecorev``.
+base block comes from the fifth round of the top's post-route ECO (``make
+top-eco5``) and the credit-cap block from ``make top-ecorev``.
 
 .. csv-table::
    :header: file, content

@@ -3,7 +3,7 @@
 CHECK_SLICE_RESULTS = $(SLICE_WORK)/results/asap7/sch_slice/base
 CHECK_TOP_RESULTS = $(TOP_WORK)/results/asap7/lucuma_sch/base
 # The top's final database, netlist and parasitics come from its second post-route ECO round (top-eco).
-CHECK_TOP_FINAL = $(TOP_WORK)/results/asap7/lucuma_sch/eco4
+CHECK_TOP_FINAL = $(TOP_WORK)/results/asap7/lucuma_sch/eco5
 
 .PHONY: flat-timing flat-timing-broken
 
@@ -276,7 +276,7 @@ reset-x-broken:
 # frozen check refuses a start database that is the layout itself, so this check stands in for
 # it; its broken case compares against the first ECO round's database, which differs.
 ECOREV_ODB = $(TOP_WORK)/results/asap7/lucuma_sch/ecorev/6_final.odb
-ECOREV_BASE_ODB ?= $(TOP_WORK)/results/asap7/lucuma_sch/eco4/6_final.odb
+ECOREV_BASE_ODB ?= $(TOP_WORK)/results/asap7/lucuma_sch/eco5/6_final.odb
 .PHONY: check-ecorev-layout check-ecorev-layout-broken
 check-ecorev-layout:
 	@for file in $(ECOREV_ODB) $(ECOREV_BASE_ODB); do \

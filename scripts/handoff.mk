@@ -15,7 +15,7 @@ endif
 # final database and layout target of each configuration
 HANDOFF_SOURCE_sch_slice = $(SLICE_WORK)/results/asap7/sch_slice/base
 HANDOFF_SOURCE_sch_slice-eco = $(SLICE_WORK)/results/asap7/sch_slice/eco_metal
-HANDOFF_SOURCE_lucuma_sch = $(TOP_WORK)/results/asap7/lucuma_sch/eco4
+HANDOFF_SOURCE_lucuma_sch = $(TOP_WORK)/results/asap7/lucuma_sch/eco5
 HANDOFF_SOURCE_lucuma_sch-eco = $(TOP_WORK)/results/asap7/lucuma_sch/ecorev
 HANDOFF_LAYOUT_sch_slice = slice-final
 HANDOFF_LAYOUT_sch_slice-eco = slice-eco-final

@@ -3,7 +3,7 @@
 .PHONY: signoff signoff-resume signoff-summary
 
 # stages and configurations
-TOP_FINAL_TARGET ?= top-eco4
+TOP_FINAL_TARGET ?= top-eco5
 # credit-cap revision
 ECO_TARGETS ?= slice-eco-final top-ecorev
 ECO_CONFIGS ?= signoff/sch_slice-eco.toml signoff/lucuma_sch-eco.toml

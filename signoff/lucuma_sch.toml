@@ -5,8 +5,8 @@ patience = 4
 
 [files]
 synth = "build/lucuma_sch/results/asap7/lucuma_sch/base/1_2_yosys.v"
-odb = "build/lucuma_sch/results/asap7/lucuma_sch/eco4/6_final.odb"
-gds = "build/lucuma_sch/results/asap7/lucuma_sch/eco4/6_final.gds"
+odb = "build/lucuma_sch/results/asap7/lucuma_sch/eco5/6_final.odb"
+gds = "build/lucuma_sch/results/asap7/lucuma_sch/eco5/6_final.gds"
 
 [[macro]]
 name = "fakeram7_64x28"

@@ -20,10 +20,10 @@ ORFS_TOP_ECOREV = $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) DESIGN_CONFI
 
 TOP_ECOREV_HASH := $(call content_hash,$(CURDIR)/flow/lucuma_sch/ecorev.mk $(TOP_FLOW)/final_report.tcl \
   $(wildcard $(SLICE_ECO_VIEWS)/sch_slice*) $(wildcard $(SLICE_ECO_FINAL_RESULTS)/6_final.gds) \
-  $(wildcard $(TOP_ECO4_RESULTS)/6_1_fill.odb),$(notdir $(wildcard $(TOP_STAMPS)/eco4-*)))
+  $(wildcard $(TOP_ECO5_RESULTS)/6_1_fill.odb),$(notdir $(wildcard $(TOP_STAMPS)/eco5-*)))
 TOP_ECOREV_STAMP = $(TOP_STAMPS)/ecorev-$(TOP_ECOREV_HASH)
 
-top-ecorev: top-eco4 slice-views-eco
+top-ecorev: top-eco5 slice-views-eco
 	$(MAKE) --no-print-directory top-stamp-ecorev
 
 top-stamp-ecorev: $(TOP_ECOREV_STAMP)
@@ -31,8 +31,8 @@ top-stamp-ecorev: $(TOP_ECOREV_STAMP)
 $(TOP_ECOREV_STAMP):
 	rm -f $(TOP_STAMPS)/ecorev-*
 	mkdir -p $(TOP_ECOREV_RESULTS)
-	cp $(TOP_ECO4_RESULTS)/6_1_fill.odb $(TOP_ECO4_RESULTS)/6_1_fill.sdc $(TOP_ECO4_RESULTS)/6_final.sdc \
-	  $(TOP_ECO4_RESULTS)/scan_chains.txt $(TOP_ECOREV_RESULTS)/
+	cp $(TOP_ECO5_RESULTS)/6_1_fill.odb $(TOP_ECO5_RESULTS)/6_1_fill.sdc $(TOP_ECO5_RESULTS)/6_final.sdc \
+	  $(TOP_ECO5_RESULTS)/scan_chains.txt $(TOP_ECOREV_RESULTS)/
 	$(ORFS_TOP_ECOREV) do-6_report
 	$(ORFS_TOP_ECOREV) do-gds
 	$(MAKE) --no-print-directory top-clocks TOP_CLOCK_STAGE=6_final TOP_RESULTS=$(TOP_ECOREV_RESULTS) \

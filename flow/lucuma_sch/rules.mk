@@ -290,7 +290,7 @@ $(TOP_ECO3_STAMP):
 
 # The fourth round is the third's script again on the third round's extraction, for the hold
 # that the repeaters moved and the ring clock's wire that one buffer did not split enough (its
-# clock repairs find nothing left to do). Sign-off reads eco4.
+# clock repairs find nothing left to do).
 TOP_ECO4_RESULTS = $(TOP_WORK)/results/asap7/lucuma_sch/eco4
 .PHONY: top-eco4 top-stamp-eco4
 
@@ -322,6 +322,48 @@ $(TOP_ECO4_STAMP):
 	rm -f $(TOP_STAMPS)/eco4-*
 	$(top_eco4)
 	$(MAKE) --no-print-directory top-clocks TOP_CLOCK_STAGE=6_final TOP_RESULTS=$(TOP_ECO4_RESULTS)
+	mkdir -p $(TOP_STAMPS) && touch $@
+
+# The fifth round makes the signal net into the ring clock's root, which the earlier rounds'
+# split and routed round slice 4 on M2 and M3, a clock net with the tree's rule and a BUFx12
+# driver, and gives the round's global route the main route's layer ranges, so that it crosses
+# the slice on M7 (eco_clock_root.tcl). Hold is repaired as before; the limits step is left out,
+# since it would split that wire again on the old extraction. Sign-off reads eco5.
+TOP_ECO5_RESULTS = $(TOP_WORK)/results/asap7/lucuma_sch/eco5
+ECO_ROOT_DRIVER = BUFx12_ASAP7_75t_L
+ECO_SIGNAL_LAYERS = M2-M7
+ECO_CLOCK_LAYERS = M4-M7
+.PHONY: top-eco5 top-stamp-eco5
+
+define top_eco5
+mkdir -p $(TOP_ECO5_RESULTS)
+cat $(TOP_SDC) $(TOP_FLOW)/eco_scan_out.sdc > $(TOP_ECO5_RESULTS)/eco_repair.sdc
+$(ORFS_TOP) run RUN_SCRIPT=$(TOP_FLOW)/eco_clock_root.tcl RUN_LOG_NAME_STEM=7_1_eco_route \
+  FLOW_VARIANT=eco5 ECO_INPUT=$(TOP_ECO4_RESULTS)/6_final.odb ECO_SPEF=$(TOP_ECO4_RESULTS)/6_final.spef \
+  ECO_SDC=$(TOP_ECO5_RESULTS)/eco_repair.sdc ECO_OUTPUT=$(TOP_ECO5_RESULTS)/6_1_fill.odb ECO_REPAIR="hold" \
+  ECO_HOLD_MARGIN=$(ECO3_HOLD_MARGIN) ECO_CLOCK_REACH=$(ECO_CLOCK_REACH) ECO_ROOT_DRIVER=$(ECO_ROOT_DRIVER) \
+  ECO_SIGNAL_LAYERS=$(ECO_SIGNAL_LAYERS) ECO_CLOCK_LAYERS=$(ECO_CLOCK_LAYERS)
+cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/scan_chains.txt $(TOP_ECO5_RESULTS)/
+$(ORFS_TOP) FLOW_VARIANT=eco5 do-6_report
+$(ORFS_TOP) FLOW_VARIANT=eco5 do-gds
+$(ORFS_TOP) FLOW_VARIANT=eco5 run RUN_SCRIPT=$(CURDIR)/flow/common/cell_report.tcl \
+  RUN_LOG_NAME_STEM=7_2_cell_report REPORT_ODB=6_final.odb
+endef
+
+TOP_ECO5_HASH := $(call content_hash,$(TOP_FLOW)/eco_clock_root.tcl $(TOP_FLOW)/eco_scan_out.sdc \
+  $(CURDIR)/flow/common/eco_route.tcl $(CURDIR)/flow/common/slack.tcl,$(TOP_ECO4_HASH) $(ECO_ROOT_DRIVER) \
+  $(ECO_SIGNAL_LAYERS) $(ECO_CLOCK_LAYERS) $(call recipe_text,top_eco5))
+TOP_ECO5_STAMP = $(TOP_STAMPS)/eco5-$(TOP_ECO5_HASH)
+
+top-eco5: top-eco4
+	$(MAKE) --no-print-directory top-stamp-eco5
+
+top-stamp-eco5: $(TOP_ECO5_STAMP)
+
+$(TOP_ECO5_STAMP):
+	rm -f $(TOP_STAMPS)/eco5-*
+	$(top_eco5)
+	$(MAKE) --no-print-directory top-clocks TOP_CLOCK_STAGE=6_final TOP_RESULTS=$(TOP_ECO5_RESULTS)
 	mkdir -p $(TOP_STAMPS) && touch $@
 
 # reports

@@ -369,7 +369,7 @@ earlier ones 20 to 25 minutes (`runs/runs.rst`).
 | `make slice-views` | slice LEF and Liberty per corner, one session a corner, from its furthest stage, in `build/sch_slice/views/` |
 | `make slice-rc-correlation` | placement wire estimates against extraction on the routed slice, signal and clock nets |
 | `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | top databases, netlist, SPEF and GDS with the slices merged, in `build/lucuma_sch/`; each first brings the slice up to date and reads the routed slice's views |
-| `make top-eco`, `top-eco3`, `top-eco4` | the top's post-route ECO in four rounds: slew, load and hold repair, then from the first round's extraction the pins over a limit at any corner or within 5 % of their capacitance limit, and hold with a 12 ps margin; the third round, from the second's extraction, gives the clock buffers of region groups more than 50 ps after the mean their SLVT twins and far clock sinks repeaters, and repairs limits and hold with a 16 ps margin (60 ps more on the scan outputs), and the fourth runs the same script on the third's extraction; cells placed among locked cells and routed incrementally; final report and GDS in `build/lucuma_sch/results/asap7/lucuma_sch/eco4/`, which sign-off reads |
+| `make top-eco`, `top-eco3`, `top-eco4`, `top-eco5` | the top's post-route ECO in five rounds: slew, load and hold repair, then from the first round's extraction the pins over a limit at any corner or within 5 % of their capacitance limit, and hold with a 12 ps margin; the third round, from the second's extraction, gives the clock buffers of region groups more than 50 ps after the mean their SLVT twins and far clock sinks repeaters, and repairs limits and hold with a 16 ps margin (60 ps more on the scan outputs), and the fourth runs the same script on the third's extraction; the fifth makes the signal net into the ring clock's root a clock net with a BUFx12 driver and routes it with the main route's layer ranges, so that it crosses slice 4 on M7, and repairs hold with a 16 ps margin; cells placed among locked cells and routed incrementally; final report and GDS in `build/lucuma_sch/results/asap7/lucuma_sch/eco5/`, which sign-off reads |
 | `make slice-eco-final`, `top-ecorev` | the credit-cap revision in metal and via layers only: the hand-mapped patch `eco/sch_sweep_spares.v` wired onto the routed base slice's own spare cells, its changed nets routed with every other wire held, in rounds that release the held neighbours which the router's checker, run on the database, finds in a spacing violation with them, final report and GDS in `build/sch_slice/results/asap7/sch_slice/eco_metal/`, which sign-off reads; and the base top's layout with the revision's slice views and GDS |
 | `make handoff` | for each level and revision, GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode in `build/handoff/CONFIG/` |
 | `make slice-eco-image` | `runs/sch_slice_eco_route.png`, the credit-cap slice with only the wires that its stage routed |
