@@ -170,7 +170,84 @@ passed. Setup at SS is 123 ps lower than in 1.1. The worst path is an
 occupancy input's port path through a chain of hold buffers, and the cause of
 the loss against 1.1 was not studied.
 
-Left open: the ring clock's root slew. Each limits split makes a signal net,
-whose halfway buffer would stand over slice 4 and is legalized back beside
-its driver. The next run should keep that wire a clock net on M4 to M7, or
-place the ring tree's root by its pin.
+The ring clock's root slew was left open by the fourth round.
+
+Fifth round (3e4fc66)
+---------------------
+
+The net into ``clkbuf_0_ring_clk`` was the limits step's: a BUFx4 beside the
+ring clock's pin drove it round slice 4's west side on M2 and M3 (110.7 um and
+92.6 um). A session on the fourth round's database showed why the earlier
+rounds could not mend it: the incremental global route reroutes only the nets
+that it saw created, so a net whose wire the round took out was routed again
+on its old guides, and a new net put in its place went round the slice as well
+(206 um on M4 and M5, and on M6 and M7 with the clock held to those two), since
+the router sees no room over the slice. The slice blocks M1 to M6 and leaves
+M7 free.
+
+``make top-eco5`` (``flow/lucuma_sch/eco_clock_root.tcl``, around the
+unchanged ``eco_route.tcl``) makes each net into a tree root that has no
+non-default rule and a driver more than 50 um away a clock net with the tree's
+rule (one net, ``eco_limit_net_3``), swaps its driver to BUFx12, and, once the
+global route has ended, writes the net's guides: a via stack at each end and an
+M7 column three gcells wide between them. The round's log:
+
+.. code-block:: text
+
+   ECO clock root: eco_limit_net_3 into clkbuf_0_ring_clk, 93.9 um from eco_limit_buf_3 (BUFx4_ASAP7_75t_L -> BUFx12_ASAP7_75t_L), now a clock net with rule CTS_NDR_72
+   ECO: 1 cells added, 0 removed, 1 resized, 0 swapped in place, 0 moved
+   ECO clock root: eco_limit_net_3 guided from gcell (383, 399) to (384, 237) on M7, 15 guides
+   ECO: 0 routing violations
+   ECO clock root: eco_limit_net_3 routed on M2 0.1 um, M3 2.4 um, M4 0.6 um, M5 0.9 um, M6 0.0 um, M7 89.2 um
+
+Its hold repair added one buffer (margin 16 ps); the limits step was left out,
+since it would have split the wire again on the fourth round's extraction.
+The first try of the round, with the layer ranges alone and no guides, routed
+the net on its old path (M2 111.6 um, M3 93.1 um) and was discarded.
+
+Sign-off of all four configurations, ``make signoff SIGNOFF_RUN_FLAGS=--record``
+at 3e4fc66 (from 07:25 UTC):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.1 base
+     - four ECO rounds (093e6a5)
+     - five ECO rounds (3e4fc66)
+   * - verdict
+     - PASS, 29 passed
+     - FAIL, 28 passed (electrical)
+     - PASS, 29 passed
+   * - setup at SS
+     - +142.5 ps
+     - +19.6 ps
+     - +19.6 ps
+   * - hold at FF
+     - +7.4 ps
+     - +12.8 ps
+     - +12.7 ps
+   * - port register skew
+     - 47.6 ps
+     - within 62.5 ps
+     - 47.7 ps at SS, 59.7 ps at FF
+   * - worst slew
+     - within 0.32 ns
+     - 0.403 ns (ring clock root)
+     - 0.298 ns (``input518/Y``)
+   * - IR drop, VDD
+     - -
+     - -
+     - 0.88 %
+
+The credit-cap top, the same database with the revision's slice views, gave
+SIGNOFF PASS with 29 passed and the same figures, and both slices SIGNOFF PASS
+(28 and 29 passed) with 1.1's figures. Flat timing passes in both modes at both
+revisions (base: func setup +15.0 ps at SS, hold +10.5 ps at FF; shift hold
++10.5 ps at FF), and the top's own IR check reads 1.06 % on VSS at the top and
+1.34 % with the slice's own drop (limits 1.5 % and 3 %). The whole run is in
+``make_signoff_reset_sync.rst``.
+
+Setup at SS stays 123 ps lower than in 1.1. The worst path is an occupancy
+input's port path through a chain of hold buffers, and the cause of the loss
+against 1.1 was not studied.

@@ -867,3 +867,25 @@ violation count. A dash means the stage did not produce the figure.
      - -
      - -
      - -
+   * - fifth top ECO round (ring clock root wire guided across slice 4 on M7, 89.2 um): make signoff --record (07:25 to 08:59 UTC), PASS, all 36 steps; SIGNOFF PASS for sch_slice (28), sch_slice-eco (29), lucuma_sch (29) and lucuma_sch-eco (29); worst slew 0.298 ns; flat timing passes at both revisions
+     - 3e4fc66
+     - both
+     - sign-off
+     - +19.6
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 2,607
+     - ``make_signoff_reset_sync.rst``
+   * - CI on a clean clone with an empty HOME: all eight steps passed, 999 s (07:28 to 07:45 UTC, beside make signoff)
+     - 3e4fc66
+     - both
+     - CI
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

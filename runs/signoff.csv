@@ -1,34 +1,34 @@
 name,figure,value
 lucuma_sch,bench_grants_per_port_slot,1
 lucuma_sch,bench_occ_to_xbar_cycles,16
-lucuma_sch,cell_area_um2,2542.53
+lucuma_sch,cell_area_um2,2606.51
 lucuma_sch,core_area_um2,112139
 lucuma_sch,die_area_um2,112908
-lucuma_sch,excepted_endpoints,216
+lucuma_sch,excepted_endpoints,208
 lucuma_sch,exceptions,7
-lucuma_sch,hold_slack_ns,0.007443
+lucuma_sch,hold_slack_ns,0.012736
 lucuma_sch,max_delays_ns,1.25
 lucuma_sch,period_ns,1.25
-lucuma_sch,power_mw,204.109
-lucuma_sch,setup_slack_ns,0.142458
-lucuma_sch,synth_cells,11955
+lucuma_sch,power_mw,204.49
+lucuma_sch,setup_slack_ns,0.019628
+lucuma_sch,synth_cells,11793
 lucuma_sch,timed_endpoints,16130
-lucuma_sch,wire_length_um,571376
+lucuma_sch,wire_length_um,575082
 lucuma_sch-eco,bench_grants_per_port_slot,1
 lucuma_sch-eco,bench_occ_to_xbar_cycles,16
-lucuma_sch-eco,cell_area_um2,2542.53
+lucuma_sch-eco,cell_area_um2,2606.51
 lucuma_sch-eco,core_area_um2,112139
 lucuma_sch-eco,die_area_um2,112908
-lucuma_sch-eco,excepted_endpoints,216
+lucuma_sch-eco,excepted_endpoints,208
 lucuma_sch-eco,exceptions,7
-lucuma_sch-eco,hold_slack_ns,0.007443
+lucuma_sch-eco,hold_slack_ns,0.012736
 lucuma_sch-eco,max_delays_ns,1.25
 lucuma_sch-eco,period_ns,1.25
-lucuma_sch-eco,power_mw,204.11
-lucuma_sch-eco,setup_slack_ns,0.142458
-lucuma_sch-eco,synth_cells,11955
+lucuma_sch-eco,power_mw,204.49
+lucuma_sch-eco,setup_slack_ns,0.019628
+lucuma_sch-eco,synth_cells,11793
 lucuma_sch-eco,timed_endpoints,16130
-lucuma_sch-eco,wire_length_um,571376
+lucuma_sch-eco,wire_length_um,575082
 sch_slice,bench_grants_per_port_slot,1
 sch_slice,bench_occ_to_xbar_cycles,16
 sch_slice,cell_area_um2,6058.97

@@ -9,7 +9,7 @@ ports, sixteen SRAMs) under the top level `lucuma_sch`, which holds the
 nomination and grant spine, the egress credit counters, the slot timer and the
 register ring.
 
-![Top with the synchronized resets after detailed routing and four ECO rounds (093e6a5): six slices round the spine band](runs/lucuma_sch_route.png)
+![Top with the synchronized resets after detailed routing and five ECO rounds (3e4fc66): six slices round the spine band](runs/lucuma_sch_route.png)
 
 The specification is in `doc/interface.rst` (pins, registers, matching rules,
 resets), the implementation plan with its floorplan, budgets and clocking in
@@ -28,57 +28,55 @@ edge and reaches every register on a timed path (DR-16, `runs/reset_sync.rst`).
 A reset takes effect two cycles after its pin falls, and the specification,
 model and testbench follow (4d1c4c3, 6aef3e3). The specification also states
 the spacing of two single resets (four `ring_clk` cycles, DR-17) and the
-outcomes that it left open. The slice is unchanged and rebuilt with 1.1's sign-off
-figures; the top
-was built again from synthesis, with two more post-route ECO rounds that mend
-its clock (093e6a5).
+outcomes that it left open. The slice is unchanged; the top was built again
+from synthesis, with three more post-route ECO rounds: two that mend its clock
+tree (093e6a5) and one that routes the ring clock's root wire across slice 4
+on M7 (3e4fc66).
+
+Figures below come from one `make signoff SIGNOFF_RUN_FLAGS=--record` at
+3e4fc66 (07:25 to 08:59 UTC, one invocation, in the build folder of the
+earlier runs: the slices' stages and the top's fifth ECO round, built just
+before from the same files, were current, and only the credit-cap top was
+built). It ended with `make signoff:
+PASS, all 36 steps passed` (`runs/make_signoff_reset_sync.rst`).
 
 Closed here:
 
+- Sign-off of all four configurations: `sch_slice` SIGNOFF PASS (28 passed,
+  setup +24.7 ps at SS, hold +10.5 ps at FF, the figures of 1.1),
+  `sch_slice-eco` SIGNOFF PASS (29 passed), `lucuma_sch` SIGNOFF PASS (29
+  passed: setup +19.6 ps at SS, hold +12.7 ps at FF, port register skew
+  59.7 ps at FF (its worst corner) against 62.5, worst slew 0.298 ns against 0.32, IR drop 0.88 %
+  against 1.5) and `lucuma_sch-eco` SIGNOFF PASS (29 passed, the same
+  figures). Every own check passes and each broken case fails as it should.
 - `make reset-edge` (unit bench, in CI) runs each affected unit twice on a
   reset net with 20 ps and 1,100 ps of skew and passes; on the old
   synchronizer, `make reset-edge-broken`, it fails in all three units.
 - The testbench's twelve runs pass on the RTL, with `reset_apart` (two single
   resets four `ring_clk` cycles apart, both orders), which fails with the
   resets 0 to 1 ns apart; coverage 99.4 % of lines and 99.2 % of branches,
-  mutants 29 of 30 and 17 of 20 (sign-off run of 6aef3e3's top).
-- The slice, rebuilt from 6aef3e3: SIGNOFF PASS, 28 passed, setup +24.7 ps,
-  hold +10.5 ps, the figures of 1.1; the credit-cap slice SIGNOFF PASS, 29
-  passed.
-- Flat timing across both levels of the base passes in both modes (`make
-  flat-timing` on the fourth round, 093e6a5): func setup +15.0 ps at SS and hold
-  +10.5 ps at FF; shift hold +10.5 ps at FF. The credit-cap revision's flat
-  timing (`make flat-timing-eco`) gives the same figures.
-- CI on a clean clone of 093e6a5 with an empty HOME passed all eight steps
-  (the two new ones are the reset-edge bench and its broken twin) in 1,199 s,
-  beside the top's fourth ECO round.
+  mutants 29 of 30 and 17 of 20 (sign-off runs of 6aef3e3 and 3e4fc66).
+- Flat timing across both levels passes in both modes at both revisions
+  (`make flat-timing`, `make flat-timing-eco`): func setup +15.0 ps at SS and
+  hold +10.5 ps at FF; shift hold +10.5 ps at FF.
+- CI on a clean clone of 3e4fc66 with an empty HOME passed all eight steps in
+  999 s, beside the sign-off run.
 
 Open here:
 
-- The top is not signed off. Its sign-off run on the fourth ECO round
-  (`signoff run --record`, 093e6a5) gave SIGNOFF FAIL, 28 passed, failed: electrical. Its one
-  miss is the slew at the input of the ring clock's root buffer,
-  `clkbuf_0_ring_clk/A`, 0.403 ns at SS against 0.32. The ring clock's pin is
-  on the north edge and its tree's root in the band, so the wire between them
-  crosses slice 4. The second ECO round's limits step split that wire with a
-  buffer, whose new net is routed as a signal net (6.4 kOhm and 36.8 fF
-  extracted for the half it drives), and a buffer halfway along can't stand
-  over the slice, so each later split was legalized back beside its driver.
-  The fix left for the next run is to keep that wire a clock net on M4 to M7,
-  or to place the ring tree's root by its pin. The other checks pass: setup
-  +19.6 ps at SS, hold +12.8 ps at FF, clocks (port register skew within
-  62.5 ps), DRC, LVS, gate simulation, crossings and levels.
-- The credit-cap top, the same database with the revision's slice views:
-  its sign-off run was still in DRC at landing; its other checks had run, and
-  only electrical had failed, on the same pin.
+- Setup at SS at the top is +19.6 ps against 1.1's +142.5 ps. The worst path
+  is an occupancy input's port path (`occ_update[242]`) through a chain of
+  hold buffers; the cause of the loss was not studied.
+- The worst slew at the top is 0.298 ns against 0.32, at an input buffer
+  (`input518/Y`), 7 % under the limit.
 - The credit-cap revision's benches hold twelve runs already, so
   `reset_apart` runs on the base alone; on the patched RTL it passed in a
   scratch run.
-- Release 1.1 (80aeee9) is the last release; no clean `make signoff` has run
-  on this state, and `runs/signoff.csv` still holds 1.1's figures, since the
-  top is not signed off. Setup at SS is +19.6 ps against 1.1's +142.5 ps; the
-  worst path is an occupancy input's port path through hold buffers, and the
-  cause of the loss was not studied.
+- Release 1.1 (80aeee9) is the last release. The run above is a closing run
+  with `--record`, in a build folder that held the slices' stages; no clean
+  `make signoff` from an empty build folder has run on this state.
+- The ECO scripts of the top's rounds stay in use: each is a repair that runs
+  on whatever layout it is given, so none is superseded.
 
 ### Release 1.1
 
@@ -369,7 +367,7 @@ earlier ones 20 to 25 minutes (`runs/runs.rst`).
 | `make slice-views` | slice LEF and Liberty per corner, one session a corner, from its furthest stage, in `build/sch_slice/views/` |
 | `make slice-rc-correlation` | placement wire estimates against extraction on the routed slice, signal and clock nets |
 | `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | top databases, netlist, SPEF and GDS with the slices merged, in `build/lucuma_sch/`; each first brings the slice up to date and reads the routed slice's views |
-| `make top-eco`, `top-eco3`, `top-eco4`, `top-eco5` | the top's post-route ECO in five rounds: slew, load and hold repair, then from the first round's extraction the pins over a limit at any corner or within 5 % of their capacitance limit, and hold with a 12 ps margin; the third round, from the second's extraction, gives the clock buffers of region groups more than 50 ps after the mean their SLVT twins and far clock sinks repeaters, and repairs limits and hold with a 16 ps margin (60 ps more on the scan outputs), and the fourth runs the same script on the third's extraction; the fifth makes the signal net into the ring clock's root a clock net with a BUFx12 driver and routes it with the main route's layer ranges, so that it crosses slice 4 on M7, and repairs hold with a 16 ps margin; cells placed among locked cells and routed incrementally; final report and GDS in `build/lucuma_sch/results/asap7/lucuma_sch/eco5/`, which sign-off reads |
+| `make top-eco`, `top-eco3`, `top-eco4`, `top-eco5` | the top's post-route ECO in five rounds: slew, load and hold repair, then from the first round's extraction the pins over a limit at any corner or within 5 % of their capacitance limit, and hold with a 12 ps margin; the third round, from the second's extraction, gives the clock buffers of region groups more than 50 ps after the mean their SLVT twins and far clock sinks repeaters, and repairs limits and hold with a 16 ps margin (60 ps more on the scan outputs), and the fourth runs the same script on the third's extraction; the fifth makes the net into the ring clock's root, which the limits step had made, a clock net with the tree's rule and a BUFx12 driver and writes its guides straight across slice 4 on M7, and repairs hold with a 16 ps margin; cells placed among locked cells and routed incrementally; final report and GDS in `build/lucuma_sch/results/asap7/lucuma_sch/eco5/`, which sign-off reads |
 | `make slice-eco-final`, `top-ecorev` | the credit-cap revision in metal and via layers only: the hand-mapped patch `eco/sch_sweep_spares.v` wired onto the routed base slice's own spare cells, its changed nets routed with every other wire held, in rounds that release the held neighbours which the router's checker, run on the database, finds in a spacing violation with them, final report and GDS in `build/sch_slice/results/asap7/sch_slice/eco_metal/`, which sign-off reads; and the base top's layout with the revision's slice views and GDS |
 | `make handoff` | for each level and revision, GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode in `build/handoff/CONFIG/` |
 | `make slice-eco-image` | `runs/sch_slice_eco_route.png`, the credit-cap slice with only the wires that its stage routed |
