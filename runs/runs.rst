@@ -889,3 +889,14 @@ violation count. A dash means the stage did not produce the figure.
      - -
      - -
      - -
+   * - CI on a clean clone with an empty HOME: all eight steps passed, 805 s (09:24 to 09:38 UTC), on the commit of the sign-off records
+     - 3e548b7
+     - both
+     - CI
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

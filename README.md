@@ -60,7 +60,8 @@ Closed here:
   (`make flat-timing`, `make flat-timing-eco`): func setup +15.0 ps at SS and
   hold +10.5 ps at FF; shift hold +10.5 ps at FF.
 - CI on a clean clone of 3e4fc66 with an empty HOME passed all eight steps in
-  999 s, beside the sign-off run.
+  999 s, beside the sign-off run, and on 3e548b7, which adds the records, in
+  805 s.
 
 Open here:
 
