@@ -7,7 +7,7 @@ area, pin, timing, clock and power budgets. Each finding below has a failing
 case, a fix that the design carries, and the test or run that covers it. Test
 names are runs of the top-level testbench (``+test=NAME``) or the project's own
 scripts and flow runs. A second review of the plan, made against the first RTL,
-gave DR-11 to DR-15. DR-16 and DR-17 are faults of the reset scheme found after
+gave DR-11 to DR-15. DR-16 to DR-18 are faults of the reset scheme found after
 release 1.1. The plan for release 1.1 (spare cells in the base, and the
 credit-cap revision as a change in metal and via layers on them) was reviewed in
 the same way and gave RR-1 to RR-5, in the second table.
@@ -202,6 +202,17 @@ the same way and gave RR-1 to RR-5, in the second table.
        other.
      - ``reset_apart``: both orders four ``ring_clk`` cycles apart under
        traffic, checked as two single resets
+   * - DR-18
+     - medium
+     - A ``rst_n`` pulse of three cycles whose first cycle in reset is in phase 0
+       of a slot that shows a new configuration. The release comes before that
+       slot's phase-3 cycle, the slot timer restarts, and the configuration
+       stays on ``xbar_cfg`` for three cycles of slot 0 with ``xbar_slot`` low.
+     - The specification requires a pulse of ``rst_n`` to last at least five
+       ``clk`` cycles, which covers a fall seen one cycle late and a rise seen
+       on time.
+     - ``runs/rst_pulse.rst``: pulses of three, four and five cycles entering
+       reset in phase 0 under traffic. Three cycles fails, four and five pass
 
 Release 1.1 plan
 ----------------

@@ -194,10 +194,11 @@ Resets
 ``rst_n`` and ``ring_rst_n`` are asserted low and asynchronous at the pins. Each
 goes to its own ``sch_reset_sync``, two flops of its domain's clock that pass
 the assertion as well as the release, and every flop behind it has a
-synchronous reset or none. The clock must therefore run while a reset is held,
-for at least three cycles. When a pin falls or rises in cycle t, cycle t + 2 is
-the first cycle in or out of reset (t + 3 where the pin changes close to the
-edge that ends cycle t). Each domain brings the other's synchronized reset
+synchronous reset or none. The clock must therefore run while a reset is held.
+A pulse of ``rst_n`` must last at least five ``clk`` cycles, and one of
+``ring_rst_n`` at least three ``ring_clk`` cycles. When a pin falls or rises in
+cycle t, cycle t + 2 is the first cycle in or out of reset (t + 3 where the pin
+changes close to the edge that ends cycle t). Each domain brings the other's synchronized reset
 across through ``sch_sync`` and sees a power-up when both are asserted. At
 power-up both pins are held low together for at least four ``ring_clk`` cycles
 (40 ns) with both clocks running, and may then be released in any order. Two
@@ -210,7 +211,7 @@ is set by a write of ``EGRESS_DEPTH`` over the ring.
    :header: reset, during reset, after release
    :widths: 16, 44, 40
 
-   "both (power-up)", "``xbar_slot`` is 0 from E, ``xbar_cfg`` finishes its slot and is then 0, and ``ring_out_valid`` is 0. The egress counters and ``EGRESS_DEPTH`` go to 32 once the ``clk`` side has seen the ``ring_rst_n`` half, 11 to 34 ns after that pin falls.", "as for each reset alone"
+   "both (power-up)", "``xbar_slot`` is 0 from E. ``xbar_cfg`` ends its slot as for ``rst_n`` alone, but a configuration still in its slot when the ``clk`` side learns of the ``ring_rst_n`` half is cut, and ``xbar_cfg`` is 0 from the next edge on (from E at the earliest). ``ring_out_valid`` is 0. The egress counters and ``EGRESS_DEPTH`` go to 32 once the ``clk`` side has seen the ``ring_rst_n`` half, 11 to 34 ns after that pin falls.", "as for each reset alone"
    "``rst_n`` alone", "``xbar_slot`` is 0 from E. ``xbar_cfg`` finishes its slot and is then 0. Updates are ignored, returns on ``egr_credit`` are still counted, and ring requests are answered with the error bit.", "Cycle t + 2 is phase 0 of slot 0. ``xbar_slot`` is high in every phase-0 cycle from slot 1, and ``xbar_cfg`` is all invalid in slots 0 to 2. Updates are taken from the first cycle."
    "``ring_rst_n`` alone", "The packet in flight is dropped, the buffer empties, and ``ring_out_valid`` and ``ring_out_data`` are 0. Scheduling goes on.", "Ring bytes are taken from the first cycle."
 

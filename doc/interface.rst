@@ -155,9 +155,9 @@ stays on the pins for the whole slot and is charged once, as usual. At power-up
 (both resets together) ``xbar_slot`` is also 0 from ``E`` on. ``xbar_cfg`` behaves
 as for ``rst_n`` alone until the ``clk`` side learns of the ``ring_rst_n`` half of
 the power-up, 11 to 34 ns after ``ring_rst_n`` falls, through the ring domain's
-reset synchronizer and a synchronizer of its own. From the next edge on it is 0,
-so a configuration still in its slot then is cut, and the counters are
-initialized at that edge, so the cut costs no credit. When both pins fall
+reset synchronizer and a synchronizer of its own. From the next edge on, and
+from ``E`` at the earliest, it is 0, so a configuration still in its slot then is
+cut, and the counters are initialized at that edge, so the cut costs no credit. When both pins fall
 together, the ``rst_n`` half acts first and ``xbar_cfg`` ends its slot as for
 ``rst_n`` alone.
 
@@ -393,7 +393,7 @@ Resets
    * - reset
      - effect
    * - ``rst_n`` and ``ring_rst_n`` together
-     - power-up: everything below, and the egress counters go to 32, ``EGRESS_DEPTH`` to 32, the bridge toggles to 0
+     - power-up: everything below, except that ``xbar_cfg`` can be cut short (Crossbar configuration), and the egress counters go to 32, ``EGRESS_DEPTH`` to 32, the bridge toggles to 0
    * - ``rst_n`` alone
      - all scheduling state is cleared: backlog counts, urgency classes, pointers, matched masks, matchings in flight, the sweep, ``ERROR``, ``FRAME``; every SRAM word reads as zero from then on until it is written; ``xbar_cfg`` finishes its slot and is then 0, and ``xbar_slot`` is 0; updates are ignored; the egress counters, ``egr_credit`` and ``EGRESS_DEPTH`` keep counting and holding
    * - ``ring_rst_n`` alone
@@ -409,10 +409,12 @@ changes within the setup and hold window of the edge that ends cycle ``t`` may b
 seen one cycle later, and cycle ``t + 3`` is then the first in or out of reset.
 Outputs that a reset clears change at the edge at which it takes effect.
 
-A reset pulse must last at least three cycles of its clock, and a power-up must
-hold both pins low together for at least four ``ring_clk`` cycles. Two resets
-that are not a power-up must be at least four ``ring_clk`` cycles apart, from the
-rise of one pin to the fall of the other.
+A pulse of ``rst_n`` must last at least five ``clk`` cycles, so that a
+configuration held on the pins ends its slot before the release (Crossbar
+configuration), and one of ``ring_rst_n`` at least three ``ring_clk`` cycles. A
+power-up must hold both pins low together for at least four ``ring_clk`` cycles.
+Two resets that are not a power-up must be at least four ``ring_clk`` cycles
+apart, from the rise of one pin to the fall of the other.
 
 Updates on ``occ_update`` and bytes on ``ring_in`` in the cycles in reset are
 ignored. Those of the two cycles before the first cycle in reset are taken as

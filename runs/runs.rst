@@ -900,3 +900,14 @@ violation count. A dash means the stage did not produce the figure.
      - -
      - -
      - -
+   * - bench runs of rst_n pulses of three, four and five clk cycles entering reset in phase 0 under traffic: three cycles fails in cycle 234 (held configuration in slot 0), four and five pass; the specification asks five
+     - c95503b
+     - top
+     - RTL bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``rst_pulse.rst``

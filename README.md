@@ -33,6 +33,12 @@ from synthesis, with three more post-route ECO rounds: two that mend its clock
 tree (093e6a5) and one that routes the ring clock's root wire across slice 4
 on M7 (3e4fc66).
 
+A pulse of `rst_n` must last at least five `clk` cycles, and one of
+`ring_rst_n` at least three `ring_clk` cycles. With three cycles of `rst_n`, a
+configuration held on the pins through the reset can outlast it into slot 0
+(DR-18, `runs/rst_pulse.rst`). This is a change to the specification and
+integration notes alone, so the figures below still apply.
+
 Figures below come from one `make signoff SIGNOFF_RUN_FLAGS=--record` at
 3e4fc66 (07:25 to 08:59 UTC, one invocation, in the build folder of the
 earlier runs: the slices' stages and the top's fifth ECO round, built just
@@ -78,6 +84,11 @@ Open here:
   `make signoff` from an empty build folder has run on this state.
 - The ECO scripts of the top's rounds stay in use: each is a repair that runs
   on whatever layout it is given, so none is superseded.
+- Two testbench runs drive four-cycle `rst_n` pulses, below the five-cycle
+  minimum: `reset_mid_slot` and the first reset of `reset_apart`. Both enter
+  reset in a phase in which the held slot still ends inside the reset, so they
+  pass and are kept. The late-fall case behind the five-cycle figure is
+  reasoned, not simulated.
 
 ### Release 1.1
 
