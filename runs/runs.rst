@@ -911,3 +911,14 @@ violation count. A dash means the stage did not produce the figure.
      - -
      - -
      - ``rst_pulse.rst``
+   * - study of the top's worst setup paths on the layout of 3e4fc66 (no change): occupancy inputs through eleven hold buffers; the flow's stage SDC keeps a reference register that the final tree clocks 43 ps early at SS, so the flow read +62.6 ps where sign-off reads +19.6
+     - c95503b
+     - top
+     - sign-off layout
+     - +19.6
+     - 0
+     - +12.7
+     - -
+     - -
+     - -
+     - ``top_input_setup.rst``

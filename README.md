@@ -71,9 +71,14 @@ Closed here:
 
 Open here:
 
-- Setup at SS at the top is +19.6 ps against 1.1's +142.5 ps. The worst path
-  is an occupancy input's port path (`occ_update[242]`) through a chain of
-  hold buffers; the cause of the loss was not studied.
+- Setup at SS at the top is +19.6 ps against 1.1's +142.5 ps, on occupancy
+  inputs (`occ_update[242]`). Their paths carry eleven hold buffers (0.31 ns)
+  from the repairs at the tree and global route, where sign-off reads +60.6 ps
+  of hold at FF. The flow's final report times the port budgets from the
+  reference register chosen when the tree was built, which the final tree
+  clocks 43 ps early at SS, so the flow read +62.6 ps on that path
+  (`runs/top_input_setup.rst`, probes on the layout of 3e4fc66). The surplus
+  hold buffers stay in.
 - The worst slew at the top is 0.298 ns against 0.32, at an input buffer
   (`input518/Y`), 7 % under the limit.
 - The credit-cap revision's benches hold twelve runs already, so
