@@ -922,3 +922,14 @@ violation count. A dash means the stage did not produce the figure.
      - -
      - -
      - ``top_input_setup.rst``
+   * - CI on a clean clone with an empty HOME: all eight steps passed, 947 s (15:29 to 15:45 UTC), on the commit of the five-cycle rst_n pulse
+     - a990c52
+     - both
+     - CI
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

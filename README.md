@@ -67,7 +67,8 @@ Closed here:
   hold +10.5 ps at FF; shift hold +10.5 ps at FF.
 - CI on a clean clone of 3e4fc66 with an empty HOME passed all eight steps in
   999 s, beside the sign-off run, and on 3e548b7, which adds the records, in
-  805 s.
+  805 s. On a990c52, the five-cycle `rst_n` pulse in the documents, it passed
+  all eight steps in 947 s.
 
 Open here:
 
