@@ -36,8 +36,11 @@ on M7 (3e4fc66).
 A pulse of `rst_n` must last at least five `clk` cycles, and one of
 `ring_rst_n` at least three `ring_clk` cycles. With three cycles of `rst_n`, a
 configuration held on the pins through the reset can outlast it into slot 0
-(DR-18, `runs/rst_pulse.rst`). This is a change to the specification and
-integration notes alone, so the figures below still apply.
+(DR-18, `runs/rst_pulse.rst`: bench runs of three-, four- and five-cycle
+pulses on the RTL of c95503b, where three cycles fails in cycle 234 and four
+and five pass). This is a change to the specification and integration notes
+alone (a990c52), so the figures below, from 3e4fc66, still apply to the RTL
+and layout of this commit.
 
 Figures below come from one `make signoff SIGNOFF_RUN_FLAGS=--record` at
 3e4fc66 (07:25 to 08:59 UTC, one invocation, in the build folder of the
